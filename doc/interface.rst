@@ -109,8 +109,9 @@ Offset   Name            Type  Reset       Description
 =======  ==============  ====  ==========  =====================================================
 
 The counters are 16 bits, saturating, and are cleared by the core reset. They
-are copies taken through the status handshake and trail the core by up to
-about 40 fabric cycles.
+are copies taken through the status handshake and trail the core by at most
+24 core cycles. The block decodes address bits 11 to 2, so a read at a
+non-aligned address returns the word that contains it.
 
 Ordering of colliding requests
 ------------------------------
@@ -144,7 +145,7 @@ core_rst_n alone, mid-traffic  codewords being loaded, decoded or sent are dropp
                                llr_ready and dout_valid are low from the second core_clk
                                edge after assertion until the second edge after release;
                                the register contents are kept and reach the core again
-                               within one handshake; status_seq restarts at 0
+                               within 9 fabric cycles; status_seq restarts at 0
 fabric_rst_n alone             registers return to their defaults; an AHB transfer in
                                progress is dropped; the codeword being decoded keeps its
                                snapshot and the next codeword takes the default rotations

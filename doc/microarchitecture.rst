@@ -85,14 +85,24 @@ For the layer issued in cycles c0 to c0 + 14:
 
 - the words of the layer's old state may be loaded into the next-state
   buffer after the end of cycle c0 - 11 and must all be loaded by the end of
-  cycle c0 + 4, where the buffer is copied into the current state used by the
-  Q stage in cycles c0 + 5 to c0 + 19 (a fresh layer needs no load);
+  cycle c0 + 3, because the buffer is copied into the current state at the
+  end of cycle c0 + 4 for the Q stage in cycles c0 + 5 to c0 + 19 (a fresh
+  layer needs no load);
 - the M registers hold the closed layer at the end of cycle c0 + 21, and
   ``closed_state`` holds it in cycles c0 + 22 to c0 + 36, with
-  ``closed_strobe`` in cycle c0 + 22 when the layer was valid;
+  ``closed_strobe`` in cycle c0 + 22 when the layer was valid (the strobe is
+  a register enabled by ``advance``, so its user qualifies it with
+  ``advance``);
 - W1 of column k runs in cycle c0 + 22 + k with the Q that the Q stage
-  computed in cycle c0 + 5 + k, so the Q buffer holds 17 entries of 224
-  bits. It is a circular buffer with one clock gate per entry.
+  computed in cycle c0 + 5 + k. The Q buffer is a circular buffer of 16
+  entries of 224 bits with one clock gate per entry, followed by a read
+  register.
+
+Layer boundaries come from ``slot_index`` alone, so the scheduler counts it
+0 to 14 in bubble steps too. The old and new messages are rebuilt one cycle
+ahead of the Q and W1 stages from the value the state register will hold, and
+registered, to keep each stage to one add and saturate. A ``state_load`` in a
+frozen cycle is ignored.
 
 Crossbar and arbiter (``ldpc_bank_xbar``)
 -----------------------------------------

@@ -254,9 +254,14 @@ fabric_clk    2.5 ns            10 ns              register block and the fabric
 The clocks are asynchronous. Configuration crosses to the core and status
 crosses to the fabric by four-phase level handshakes with two-flop
 synchronizers. The data of each crossing comes from a holding register that
-has no reset and loads only while both handshake levels are low. Each side
-repeats its transfer continuously, so a reset of either side is followed by a
-fresh transfer within about 40 cycles of the slower clock.
+has no reset and loads only while both handshake levels are low and the
+sender's synchronized acknowledge has stayed low for a settle time (16 core
+cycles for status, 8 fabric cycles for configuration). The settle time covers
+a far side that is still finishing the previous transfer when the near side
+comes out of reset, so a reset of any length on either side never lets the
+receiver capture changing bits. Each side repeats its transfer continuously.
+A round trip takes at most 9 fabric cycles, so a CTRL write reaches the core
+within 6 fabric cycles and a status snapshot is at most 24 core cycles old.
 
 ``core_rst_n`` and ``fabric_rst_n`` are asynchronous inputs. Each passes a
 two-flop synchronizer in its own domain, and every flip-flop is reset
