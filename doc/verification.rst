@@ -26,36 +26,49 @@ codeword's last input beat, and every value written from then until its
 first output beat. Every output beat is compared with ``out_r<R>.hex`` and
 ``status_unsat`` with ``unsat_r<R>.hex`` for each allowed R, and the
 codeword fails when no R matches. ``dout_last`` must be high on beat 95
-only and ``status_seq`` must count the codewords sent since the core reset.
+only, and ``status_seq`` must count the codewords sent since the core reset.
 
-The following checks run in every run:
+Inputs driven by the run tasks change 0.1 ns after the clock edge. Verilator
+lets a process that resumes on an edge update its nonblocking targets before
+the design samples them, so a drive exactly at the edge would be taken one
+cycle early. The LLR source and ``dout_ready`` are driven from clocked
+processes and are not affected.
 
-============================================  ====================================================
-Check                                         Rule
-============================================  ====================================================
-dout beat with an empty scoreboard            codewords leave in arrival order, none invented
-``dout_data`` and ``dout_last`` held while    the beat does not change while it waits
-``dout_valid`` is high and ``dout_ready`` low
-``status_*`` constant from the first to the   status is stable through a codeword
-last beat of a codeword, checked every cycle
-``status_pass`` equal to (``status_unsat`` =   pass flag
-0)
-``llr_ready`` and ``dout_valid`` low from     ports accept nothing while the core is in reset
-the second ``core_clk`` edge after
-``core_rst_n`` falls through the second edge
-after it rises
-first LLR beat after a core reset taken by    an llr beat in the first cycle after reset is taken
-the fourth edge after release                 normally
-``ahb_hreadyout`` high and ``ahb_hresp``      no wait states, OKAY response
-low on every ``fabric_clk`` edge
-no unknown value on a control output after    four-state view of the outputs
-reset
-watchdog on simulated time                    every run ends
-============================================  ====================================================
+The checks below act in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Check
+     - Rule
+   * - A dout beat arrives with an empty scoreboard
+     - Codewords leave in arrival order, and none is invented
+   * - ``dout_data`` and ``dout_last`` hold while ``dout_valid`` is high and
+       ``dout_ready`` low
+     - The beat does not change while it waits
+   * - ``status_*`` stays constant from the first to the last beat of a
+       codeword, in every cycle
+     - Status is stable through a codeword
+   * - ``status_pass`` equals (``status_unsat`` = 0)
+     - Pass flag
+   * - ``llr_ready`` and ``dout_valid`` are low from the second ``core_clk``
+       edge after ``core_rst_n`` falls through the second edge after it rises
+     - Ports accept nothing while the core is in reset
+   * - The first LLR beat after a core reset is taken by the fourth edge
+       after release
+     - An LLR beat in the first cycle after reset is taken normally
+   * - ``ahb_hreadyout`` is high and ``ahb_hresp`` low at every
+       ``fabric_clk`` edge
+     - No wait states, OKAY response
+   * - No control output is unknown after reset
+     - Four-state view of the outputs
+   * - A watchdog on simulated time
+     - Every run ends
 
 The fourth-edge bound allows one cycle for ``llr_ready`` to leave its
 register after the synchronized reset ends. An AHB transfer has no such
-handshake, so the transfer whose address phase is sampled by the third
+handshake, so the transfer whose address phase is sampled at the third
 ``fabric_clk`` edge after release must take effect.
 
 Counters are read back at quiet points, 120 fabric cycles after the last
@@ -68,62 +81,97 @@ Runs
 
 Each run is one entry of plusargs. ``+test=NAME`` selects the run and
 ``+seed=N`` seeds ``$urandom``. The sign-off command appends
-``+period_ns=0.95``, which sets the ``core_clk`` period; ``fabric_clk``
-runs at 2.5 ns with a phase drawn from the seed. ``+cases=DIR`` replaces
-``tests/cases``. A missing or short data file fails the run.
+``+period_ns=0.95``, which sets the ``core_clk`` period. ``fabric_clk``
+runs at 2.5 ns with a phase drawn from the seed, and both resets are active
+low. ``+cases=DIR`` replaces ``tests/cases``. A missing or short data file
+fails the run.
 
-=========================  ===============================================================  ==============================================
-Run                        Checks                                                           Covers
-=========================  ===============================================================  ==============================================
-``test=workload``          all twelve codewords back to back at the default five            throughput rule, review 1; counters
-                           rotations, source always valid and ``dout_ready`` high; prints
-                           ``FIGURE interval_cycles`` (mean spacing of the ``dout_last``
-                           handshakes from the fifth codeword on), ``FIGURE processors
-                           2`` and the ``FREEZE_CYCLES``, ``BUBBLE_STEPS`` and
-                           ``HAZARDS`` readings; fails above 1,900 cycles, on a hazard,
-                           on fewer than 30 freeze cycles per codeword, or when the
-                           cycles since reset differ from the freeze cycles plus 30
-                           per real or bubble step by more than a few steps
-``test=rotations``         3, 4 and 6 rotations written over AHB with idle gaps, three      ``CTRL``, snapshot rule, two writes in a row,
-                           codewords each; two writes in a row; a write while the next      review 11
-                           codeword waits in the ring behind a six-rotation codeword,
-                           which must take the new value at its step 0
-``test=sparse,seed=3``     one codeword then idle, which must come out alone; gaps          review 2, line rate
-                           between and within codewords with random ``dout_ready``;
-                           five codewords at line rate with a backlog below one codeword
-``test=backpressure,       ``dout_ready`` low for 3,000 cycles before the first beat,       dout hold rule, ordering table, review 3 and 9
-seed=5``                   5,000 in mid-codeword and 4,000 on a last beat, random
-                           otherwise; ``llr_ready`` must fall while the output waits
-``test=framing,seed=2``    a beat without start, an early start after 500 beats, three      framing table
-                           beats without start, a repeated start and a start on beat
-                           959; seven framing errors and every good codeword exact
-``test=core_reset,         core reset of 8 cycles while a codeword is sent, after one       core reset row, review 4
-seed=4``                   and after two ``CTRL`` writes; first beat and a ``CTRL``
-                           read in the first cycle after; later codewords at the
-                           written rotation count, ``status_seq`` from 0
-``test=fabric_reset,       fabric reset of 8 cycles while a three-rotation codeword         fabric reset row, review 10
-seed=6``                   decodes; that codeword keeps 3, the next takes 5; a ``CTRL``
-                           write inside the reset is ignored; a read and then a write
-                           in the first cycle after
-``test=both_resets,        five rounds of random traffic and AHB accesses, both resets      both resets row, random start state
-seed=7``                   asserted together at an instant off both clock edges (at
-                           random, in an AHB transfer, with a beat waiting on
-                           ``dout_ready`` or on ``llr_ready``, after a ``CTRL`` write, or
-                           on a dout handshake) and released at their minimum lengths;
-                           then normal traffic at five rotations
-``test=undecodable``       codewords 10 and 11 with ``status_pass`` low, ``FAIL_COUNT``     status and failure counters
-                           and ``LAST_UNSAT`` after each codeword, at 5 and 3 rotations
-``test=registers,seed=8``  ID and reset values, ``CTRL`` readback on the next transfer,     register table
-                           ignored values 0, 1, 2 and 7, byte and halfword writes, idle
-                           and unselected transfers, a write held by another slave's
-                           wait state, a two-beat burst read, read-only and unmapped
-                           addresses, one bubble step per 30 idle cycles, and a codeword
-                           at the written value
-``test=reset_sweep,        a ``CTRL`` write followed by a fabric reset 0 to 11 fabric       crossing resets at every cycle of a transfer,
-seed=9``                   cycles later, or a core reset 0 to 35 core cycles later;        review 4 and 10
-                           each followed by codeword 9, which differs at every rotation
-                           count, at the default or the written value
-=========================  ===============================================================  ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Run
+     - Checks
+     - Covers
+   * - ``test=workload``
+     - All twelve codewords back to back at the default five rotations,
+       with the source always valid and ``dout_ready`` high. Prints
+       ``FIGURE interval_cycles`` (the mean spacing of the ``dout_last``
+       handshakes from the fifth codeword to the eleventh),
+       ``FIGURE processors 2`` and the ``FREEZE_CYCLES``, ``BUBBLE_STEPS``
+       and ``HAZARDS`` readings. Fails above 1,900 cycles, on a hazard, on
+       fewer than 30 freeze cycles per codeword, or when the cycles since
+       reset differ from the freeze cycles plus 30 per real or bubble step
+       by more than a few steps.
+     - Throughput rule, review 1, counters
+   * - ``test=rotations``
+     - 3, 4 and 6 rotations written over AHB with idle gaps, three codewords
+       each. Two writes in a row. A write while the next codeword waits in
+       the ring behind a six-rotation codeword, which must take the new
+       value at its step 0.
+     - ``CTRL``, snapshot rule, two writes in a row, review 11
+   * - ``test=sparse,seed=3``
+     - One codeword then idle, which must come out on its own. Gaps between
+       and within codewords with random ``dout_ready``. Five codewords at
+       line rate with a backlog below one codeword.
+     - Review 2, line rate
+   * - ``test=backpressure,seed=5``
+     - ``dout_ready`` low for 3,000 cycles before the first beat, for 5,000
+       in mid-codeword and for 4,000 on a last beat, random otherwise.
+       ``llr_ready`` must fall while the output waits.
+     - Hold rule, ordering table, reviews 3 and 9
+   * - ``test=framing,seed=2``
+     - A beat without start, an early start after 500 beats, three beats
+       without start, a repeated start and a start on beat 959. Seven
+       framing errors, and every good codeword exact.
+     - Framing table
+   * - ``test=core_reset,seed=4``
+     - A core reset of 8 cycles while a codeword is sent, after one and
+       after two ``CTRL`` writes. The first beat and a ``CTRL`` read in the
+       first cycle after. Later codewords at the written rotation count,
+       ``status_seq`` from 0.
+     - Core reset row, review 4
+   * - ``test=fabric_reset,seed=6``
+     - A fabric reset of 8 cycles while a three-rotation codeword decodes.
+       That codeword keeps 3 and the next takes 5. A ``CTRL`` write inside
+       the reset is ignored. A read, and then a write, in the first cycle
+       after.
+     - Fabric reset row, review 10
+   * - ``test=both_resets,seed=7``
+     - Five rounds of random traffic and AHB accesses. Both resets are
+       asserted together at an instant off both clock edges (at random, in
+       an AHB transfer, with a beat waiting on ``dout_ready`` or on
+       ``llr_ready``, after a ``CTRL`` write, or on a dout handshake) and
+       released at their minimum lengths. Then normal traffic at five
+       rotations.
+     - Both resets row, random start state
+   * - ``test=undecodable``
+     - Codewords 10 and 11 with ``status_pass`` low. ``FAIL_COUNT`` and
+       ``LAST_UNSAT`` after each codeword, at 5 and at 3 rotations.
+     - Status and failure counters
+   * - ``test=registers,seed=8``
+     - ID and reset values, ``CTRL`` readback on the next transfer, ignored
+       values 0, 1, 2 and 7, byte and halfword writes of valid values, idle
+       and unselected transfers, a write held by another slave's wait state,
+       a two-beat burst read, read-only and unmapped addresses, one bubble
+       step per 30 idle cycles, and a codeword at the written value.
+     - Register table
+   * - ``test=reset_sweep,seed=9``
+     - A ``CTRL`` write followed by a fabric reset 0 to 11 fabric cycles
+       later, or by a core reset 0 to 35 core cycles later. Each is followed
+       by codeword 9, which differs at every rotation count, at the default
+       or the written value.
+     - Crossing resets at every cycle of a transfer, reviews 4 and 10
+   * - ``test=random,seed=10``
+     - Fourteen random codewords with early starts, beats without start,
+       idle gaps, random and long ``dout_ready`` lows, and ``CTRL`` writes
+       of valid, ignored and non-word values at random times. Rotation
+       counts are taken from the write history.
+     - Snapshot and two-write rules under load, framing, counters
+
+The interval leaves out the last codeword of the workload. That codeword is
+sent while the decoder idles and the packer has every bank, so it arrives
+sooner than in steady state.
 
 ``make test`` builds the bench with Verilator (``--binary --timing``) and
 runs every entry from the project root with ``+period_ns=0.95``. A run
@@ -132,3 +180,90 @@ Logs are written to ``build/tb/logs/``.
 
 Results
 -------
+
+The table gives the runs on the current RTL with the SRAM and clock gate
+models of ``tb/models``, built by Verilator 5.046 and run at
+``+period_ns=0.95``. Times are wall-clock seconds on one thread. The twelve
+runs take 6.2 s together, against a limit of 40 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 10 10 48
+
+   * - Run
+     - Result
+     - Time (s)
+     - Figures
+   * - ``test=workload``
+     - pass
+     - 0.39
+     - Interval 1,862 cycles, FREEZE_CYCLES 744 (62 per codeword),
+       BUBBLE_STEPS 66, HAZARDS 0
+   * - ``test=rotations``
+     - pass
+     - 0.48
+     -
+   * - ``test=sparse,seed=3``
+     - pass
+     - 0.52
+     -
+   * - ``test=backpressure,seed=5``
+     - pass
+     - 0.59
+     -
+   * - ``test=framing,seed=2``
+     - pass
+     - 0.29
+     - FRAME_ERRORS 7
+   * - ``test=core_reset,seed=4``
+     - pass
+     - 0.39
+     -
+   * - ``test=fabric_reset,seed=6``
+     - pass
+     - 0.20
+     -
+   * - ``test=both_resets,seed=7``
+     - pass
+     - 0.72
+     -
+   * - ``test=undecodable``
+     - pass
+     - 0.34
+     -
+   * - ``test=registers,seed=8``
+     - pass
+     - 0.12
+     -
+   * - ``test=reset_sweep,seed=9``
+     - pass
+     - 1.46
+     -
+   * - ``test=random,seed=10``
+     - pass
+     - 0.55
+     -
+
+Each steady-state codeword takes 60 steps of 30 cycles and 62 freeze
+cycles. The last spacing in the workload is 1,393 cycles, for the reason
+given above. The randomized runs also pass with seeds 11 to 16, 21 to 25 and
+31 to 38.
+
+An earlier version of the RTL failed ``core_reset``, ``both_resets`` and
+``reset_sweep``. In it, ``llr_ready`` and ``dout_valid`` were still high at
+the third ``core_clk`` edge after ``core_rst_n`` fell. That is one edge later
+than the reset table of :doc:`interface` allows. It is what a plain two-flop
+synchronizer driving synchronous resets gives. The current RTL meets the
+table, and no other check failed on the earlier version.
+
+This testbench does not check the following:
+
+- Unknown values. Verilator simulates two states, so the unknown-value check
+  acts only in four-state simulation.
+- Scan shift and the shift mode.
+- Saturation of the 16-bit counters. The runs are too short to reach it.
+- ``CTRL`` bits 31 to 3, which the specification leaves open.
+- The rule that every codeword after one that took a new ``CTRL`` value also
+  takes it. Where the rotation count is left open, each codeword is checked
+  against its own set of allowed values.
+- Processor counts other than the default of 2.
