@@ -1,0 +1,40 @@
+include = "signoff/ldpc_slice.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/ldpc_slice/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/ldpc_slice/base/6_final.odb"
+gds = "build/flow/results/asap7/ldpc_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/ldpc_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/ldpc_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+reason = "asynchronous reset inputs, each synchronized in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_block/u_config_tx/*", "u_reg_block/u_config_rx/*", "u_reg_block/u_status_tx/*", "u_reg_block/u_status_rx/*"]
+reason = "four-phase level handshake: request and acknowledge levels through two-flop synchronizers"
