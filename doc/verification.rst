@@ -183,8 +183,9 @@ Results
 
 The table gives the runs on the current RTL with the SRAM and clock gate
 models of ``tb/models``, built by Verilator 5.046 and run at
-``+period_ns=0.95``. Times are wall-clock seconds on one thread. The twelve
-runs take 6.2 s together, against a limit of 40 s.
+``+period_ns=0.95``. Times are wall-clock seconds on one thread, and vary
+with the load on the machine. The twelve runs took between 6.2 and 9.1 s
+together in repeated measurements, against a limit of 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -196,52 +197,52 @@ runs take 6.2 s together, against a limit of 40 s.
      - Figures
    * - ``test=workload``
      - pass
-     - 0.39
+     - 0.63
      - Interval 1,862 cycles, FREEZE_CYCLES 744 (62 per codeword),
        BUBBLE_STEPS 66, HAZARDS 0
    * - ``test=rotations``
      - pass
-     - 0.48
+     - 0.66
      -
    * - ``test=sparse,seed=3``
      - pass
-     - 0.52
+     - 0.70
      -
    * - ``test=backpressure,seed=5``
      - pass
-     - 0.59
+     - 0.51
      -
    * - ``test=framing,seed=2``
      - pass
-     - 0.29
+     - 0.43
      - FRAME_ERRORS 7
    * - ``test=core_reset,seed=4``
      - pass
-     - 0.39
+     - 0.67
      -
    * - ``test=fabric_reset,seed=6``
      - pass
-     - 0.20
+     - 0.38
      -
    * - ``test=both_resets,seed=7``
      - pass
-     - 0.72
+     - 1.42
      -
    * - ``test=undecodable``
      - pass
-     - 0.34
+     - 0.45
      -
    * - ``test=registers,seed=8``
      - pass
-     - 0.12
+     - 0.22
      -
    * - ``test=reset_sweep,seed=9``
      - pass
-     - 1.46
+     - 2.09
      -
    * - ``test=random,seed=10``
      - pass
-     - 0.55
+     - 0.75
      -
 
 Each steady-state codeword takes 60 steps of 30 cycles and 62 freeze

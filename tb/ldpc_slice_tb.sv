@@ -149,9 +149,7 @@ module ldpc_slice_tb;
   real fabric_phase_ns;
   longint watchdog_ns;
   int errors;
-  bit finished;
   longint core_cycle;
-  longint fabric_cycle;
   longint core_release_cycle;
 
   // test data
@@ -198,7 +196,6 @@ module ldpc_slice_tb;
   int fail_sent;
   int last_unsat_sent;
   longint completion_cycle[$];
-  longint last_handshake_beats;
 
   // output side
   ready_mode_t ready_mode;
@@ -345,13 +342,10 @@ module ldpc_slice_tb;
     end
   endtask
 
-  // clocks and cycle counts
+  // cycle count
 
   always @(posedge core_clk)
     core_cycle <= core_cycle + 1;
-
-  always @(posedge fabric_clk)
-    fabric_cycle <= fabric_cycle + 1;
 
   // llr source and framing model
 
@@ -674,7 +668,6 @@ module ldpc_slice_tb;
   endtask
 
   task automatic check_counters(string where);
-    logic [31:0] data;
     repeat (COPY_SETTLE_FABRIC) fabric_tick();
     reg_expect(ADDR_CW_COUNT, 32'(cw_sent), {"CW_COUNT ", where});
     reg_expect(ADDR_FAIL_COUNT, 32'(fail_sent), {"FAIL_COUNT ", where});
@@ -849,7 +842,6 @@ module ldpc_slice_tb;
   task automatic finish_run();
     if (!source_empty() || expected.size() != 0)
       fail($sformatf("run ended with %0d codewords outstanding", expected.size()));
-    finished = 1;
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1197,10 +1189,9 @@ module ldpc_slice_tb;
     void'($value$plusargs("iterations=%d", iterations));
     for (int n = 0; n < iterations; n++) begin
       int trigger = n % 6;
-      logic [1:0] was_state;
 
       // random traffic
-      source_mode = random_range(0, 1) ? SOURCE_RANDOM : SOURCE_ALWAYS;
+      source_mode = random_range(0, 1) == 1 ? SOURCE_RANDOM : SOURCE_ALWAYS;
       gap_percent = random_range(0, 50);
       ready_mode = READY_RANDOM;
       ready_percent = random_range(20, 100);
@@ -1283,7 +1274,6 @@ module ldpc_slice_tb;
   endtask
 
   task automatic run_registers();
-    logic [31:0] data;
     logic [31:0] first;
     logic [31:0] second;
     logic [11:0] unmapped[6] = '{12'h024, 12'h028, 12'h040, 12'h104, 12'h804, 12'hFFC};
@@ -1549,9 +1539,7 @@ module ldpc_slice_tb;
     test_mode = 1'b0;
     scan_in = '0;
     errors = 0;
-    finished = 0;
     core_cycle = 0;
-    fabric_cycle = 0;
     source_queue.delete();
     item = '0;
     item_active = 0;
