@@ -148,7 +148,10 @@ core_rst_n alone, mid-traffic  codewords being loaded, decoded or sent are dropp
                                within 9 fabric cycles; status_seq restarts at 0
 fabric_rst_n alone             registers return to their defaults; an AHB transfer in
                                progress is dropped; the codeword being decoded keeps its
-                               snapshot and the next codeword takes the default rotations
+                               snapshot; while fabric_rst_n is held low the core keeps the
+                               last rotation count it received, and the defaults reach the
+                               core within 9 fabric cycles after the reset ends, so a
+                               codeword whose step 0 comes later takes 5 rotations
 both resets                    as each alone
 first access after a reset     an llr beat, a dout handshake or an AHB transfer in the first
                                cycle after the synchronized reset ends is taken normally

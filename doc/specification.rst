@@ -261,7 +261,7 @@ a far side that is still finishing the previous transfer when the near side
 comes out of reset, so a reset of any length on either side never lets the
 receiver capture changing bits. Each side repeats its transfer continuously.
 A round trip takes at most 9 fabric cycles, so a CTRL write reaches the core
-within 6 fabric cycles and a status snapshot is at most 24 core cycles old.
+within 8 fabric cycles and a status snapshot is at most 24 core cycles old.
 
 ``core_rst_n`` and ``fabric_rst_n`` are asynchronous inputs. Each passes a
 two-flop synchronizer in its own domain, and every flip-flop is reset
@@ -275,8 +275,9 @@ core_rst_n     8 core_clk cycles        codewords in flight, the LLR ring conten
                                         register block keeps its contents and the core
                                         takes them again within one handshake
 fabric_rst_n   8 fabric_clk cycles      registers return to their defaults; the codeword in
-                                        flight finishes with its snapshot and the next
-                                        codeword takes the defaults
+                                        flight finishes with its snapshot, and a codeword
+                                        whose step 0 comes after the defaults have crossed
+                                        (9 fabric cycles after the reset ends) takes them
 =============  =======================  ====================================================
 
 The minimum length covers the synchronizer (two cycles), the local reset

@@ -94,7 +94,7 @@ fails the run.
      - Checks
      - Covers
    * - ``test=workload``
-     - All twelve codewords back to back at the default five rotations,
+     - Codewords 0 to 11 back to back at the default five rotations,
        with the source always valid and ``dout_ready`` high. Prints
        ``FIGURE interval_cycles`` (the mean spacing of the ``dout_last``
        handshakes from the fifth codeword to the eleventh),
@@ -108,7 +108,9 @@ fails the run.
      - 3, 4 and 6 rotations written over AHB with idle gaps, three codewords
        each. Two writes in a row. A write while the next codeword waits in
        the ring behind a six-rotation codeword, which must take the new
-       value at its step 0.
+       value at its step 0. A write of 3 while codeword 8 is stopped before
+       its last rotation and codeword 9 waits complete in the ring. Codeword
+       8 must keep 5 and codeword 9 must take 3.
      - ``CTRL``, snapshot rule, two writes in a row, review 11
    * - ``test=sparse,seed=3``
      - One codeword then idle, which must come out on its own. Gaps between
@@ -118,7 +120,9 @@ fails the run.
    * - ``test=backpressure,seed=5``
      - ``dout_ready`` low for 3,000 cycles before the first beat, for 5,000
        in mid-codeword and for 4,000 on a last beat, random otherwise.
-       ``llr_ready`` must fall while the output waits.
+       ``llr_ready`` must fall while the output waits. Then one ready cycle
+       in eight across the point where a codeword stops before its last
+       rotation, which must fall inside the paced interval.
      - Hold rule, ordering table, reviews 3 and 9
    * - ``test=framing,seed=2``
      - A beat without start, an early start after 500 beats, three beats
@@ -135,7 +139,10 @@ fails the run.
      - A fabric reset of 8 cycles while a three-rotation codeword decodes.
        That codeword keeps 3 and the next takes 5. A ``CTRL`` write inside
        the reset is ignored. A read, and then a write, in the first cycle
-       after.
+       after. The same reset while codeword 9 at three rotations is stopped
+       before its last rotation and codeword 8 waits complete, after which 9
+       keeps 3 and 8 takes 5. A core reset while ``fabric_rst_n`` is held
+       after a write of 3, after which codeword 9 must take 5.
      - Fabric reset row, review 10
    * - ``test=both_resets,seed=7``
      - Five rounds of random traffic and AHB accesses. Both resets are
@@ -146,8 +153,10 @@ fails the run.
        rotations.
      - Both resets row, random start state
    * - ``test=undecodable``
-     - Codewords 10 and 11 with ``status_pass`` low. ``FAIL_COUNT`` and
-       ``LAST_UNSAT`` after each codeword, at 5 and at 3 rotations.
+     - Codewords 10, 11 and 12 with ``status_pass`` low. ``FAIL_COUNT`` and
+       ``LAST_UNSAT`` after each codeword, at 5 and at 3 rotations. The noise
+       codeword 12 leaves 726 checks unsatisfied, which sets bit 9 of the
+       count.
      - Status and failure counters
    * - ``test=registers,seed=8``
      - ID and reset values, ``CTRL`` readback on the next transfer, ignored
@@ -178,13 +187,46 @@ runs every entry from the project root with ``+period_ns=0.95``. A run
 passes when its last line is ``BENCH PASS`` and no line says ``BENCH FAIL``.
 Logs are written to ``build/tb/logs/``.
 
+Stopped codewords
+-----------------
+
+Three runs stop a codeword before its last rotation on purpose. With
+``dout_ready`` low the output holds the hard-decision area of codeword n,
+and codeword n + 1 completes into the other area. Codeword n + 2 then issues
+bubble steps before its last rotation until the last beat of n is taken.
+Bubble steps for a missing codeword are issued only between codewords, so
+every bubble step from the start of n + 2 to its end is a wait for the area.
+
+In ``rotations`` and ``fabric_reset`` the change of ``CTRL`` (a write of 3, or
+a fabric reset back to 5) comes 200 cycles after the last beat of n + 3 is
+taken, so n + 3 waits complete in the ring. The output is then held for
+another 120 fabric and 900 core cycles, and ``BUBBLE_STEPS`` must rise by at
+least 26 over the 900 cycles to show that n + 2 is still waiting. At the
+change n + 2 therefore has more than 1,500 cycles to go (the hold, the 96
+beats of n and its own last rotation of 360 cycles), and n + 3 has not
+begun. The change must reach n + 3 and not n + 2.
+
+In ``backpressure`` the held codeword n is released with one ready cycle in
+eight, from 1,100 cycles after the first beat of n + 3 is taken. That beat is
+taken a fixed time after n + 2 starts, and n + 2 reaches its last rotation
+about 1,500 cycles after it, so the pacing starts about 400 cycles early and
+lasts at least 768 cycles. The packer fetches a beat as soon as the one
+before it is taken, so it asks for a bank at least every 24 cycles through
+the first bubble step, in which the write-backs of the last real step land
+(D = 26). The bubble steps end with the last beat of n, so the count N read
+60 cycles after that beat places the first bubble step no earlier than 30 N
+cycles before it. The run fails unless this point lies at least two steps
+after the pacing starts. A write-back lost to a packer read would leave a
+stale posterior for the last rotation of n + 2, whose output is checked as
+usual.
+
 Results
 -------
 
 The table gives the runs on the current RTL with the SRAM and clock gate
 models of ``tb/models``, built by Verilator 5.046 and run at
 ``+period_ns=0.95``. Times are wall-clock seconds on one thread, and vary
-with the load on the machine. The twelve runs took between 6.2 and 9.1 s
+with the load on the machine. The twelve runs took between 9.8 and 12.5 s
 together in repeated measurements, against a limit of 40 s.
 
 .. list-table::
@@ -197,52 +239,53 @@ together in repeated measurements, against a limit of 40 s.
      - Figures
    * - ``test=workload``
      - pass
-     - 0.63
+     - 0.54
      - Interval 1,862 cycles, FREEZE_CYCLES 744 (62 per codeword),
        BUBBLE_STEPS 66, HAZARDS 0
    * - ``test=rotations``
      - pass
-     - 0.66
-     -
+     - 0.93
+     - BUBBLE_STEPS rose by 30 over the 900-cycle hold
    * - ``test=sparse,seed=3``
      - pass
-     - 0.70
+     - 0.64
      -
    * - ``test=backpressure,seed=5``
      - pass
-     - 0.51
-     -
+     - 0.67
+     - 14 bubble steps before a last rotation, the first at cycle 29,462 or
+       later, beats paced from cycle 29,081 to 29,882, longest gap 16 cycles
    * - ``test=framing,seed=2``
      - pass
-     - 0.43
+     - 0.50
      - FRAME_ERRORS 7
    * - ``test=core_reset,seed=4``
      - pass
-     - 0.67
+     - 0.60
      -
    * - ``test=fabric_reset,seed=6``
      - pass
-     - 0.38
-     -
+     - 0.86
+     - BUBBLE_STEPS rose by 30 over the 900-cycle hold
    * - ``test=both_resets,seed=7``
      - pass
-     - 1.42
+     - 1.00
      -
    * - ``test=undecodable``
      - pass
-     - 0.45
-     -
+     - 0.58
+     - LAST_UNSAT 726 after codeword 12
    * - ``test=registers,seed=8``
      - pass
-     - 0.22
+     - 0.18
      -
    * - ``test=reset_sweep,seed=9``
      - pass
-     - 2.09
+     - 2.26
      -
    * - ``test=random,seed=10``
      - pass
-     - 0.75
+     - 0.85
      -
 
 Each steady-state codeword takes 60 steps of 30 cycles and 62 freeze
@@ -268,3 +311,70 @@ This testbench does not check the following:
   takes it. Where the rotation count is left open, each codeword is checked
   against its own set of allowed values.
 - Processor counts other than the default of 2.
+- The rotation count of a codeword whose step 0 is issued while
+  ``fabric_rst_n`` alone is still held. The RTL keeps the last value that the
+  core received until the first handshake after the release, while the fabric
+  reset row of :doc:`interface` gives the default.
+
+Mutants
+-------
+
+``signoff run signoff/ldpc_slice.toml --only mutants`` draws 30 mutants over
+all modules and 20 in control logic. Seven of them survived the bench
+before the noise codeword, the stopped codewords and the core reset under a
+held fabric reset were added. Two are caught now, which gives 28 of 30 and
+17 of 20. The other five change no output in any state that the ports can
+reach, for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Change
+     - Result
+   * - 3
+     - ``u_packer.unsat_q[9]`` stuck at 0
+     - Caught by ``undecodable``, in which codeword 12 leaves 726 checks
+       unsatisfied.
+   * - 91
+     - ``capture`` of ``u_reg_block.u_config_rx`` stuck at 1, so the core
+       copy follows the holding register in every cycle
+     - Caught by ``fabric_reset``. After a core reset under a held fabric
+       reset the core copy is the stale 3 instead of the default 5.
+   * - 96
+     - ``~ack`` inverted in ``capture`` of ``u_reg_block.u_config_rx``
+     - Not observable. The holding register is stable while the request is
+       high, so the capture moves from the first to the second cycle of the
+       synchronized request and a new value reaches the core one core cycle
+       later. Only a step 0 issued in that cycle sees a difference, and the
+       interface leaves the order of a ``CTRL`` write and a step 0 free.
+   * - 103
+     - ``queue_count_q == 2'd1`` stuck at 1 in the area queue of
+       ``u_packer``
+     - Not observable. The two branches differ only when a codeword
+       completes in the cycle that the last beat of another is taken, with
+       two areas queued. Codeword n + 2 writes the area of n, and its last
+       rotation does not start until n has left the queue, so at most one
+       area is queued when it completes.
+   * - 15
+     - Write enable of check store 0 stuck at 1
+     - Not observable. Every read then also writes the stale contents of the
+       write data register into the word that it reads. The macro reads
+       before it writes, and every word is written by its own layer update
+       before it is read again (after a last rotation, in rotation 1 of the
+       next codeword), so the stale data is never read.
+   * - 29
+     - ``old_magnitude`` in lane 20 of ``u_proc_1`` loads while the pipeline
+       is frozen
+     - Not observable. Freezes occur only in steps 0 to 8 of rotation 1,
+       where every slot is fresh and its old magnitude is 0. The seed reader
+       starts 12 slots before step 0 and keeps six slots of seeds, so the
+       first freeze comes after slot 6 of step 0 is issued and never meets a
+       slot of the codeword before.
+   * - 95
+     - ``state_word`` in ``u_check_store_ctrl`` loads while the pipeline is
+       frozen
+     - Not observable. The first layer state of a codeword is read in step
+       11, for rotation 2, and freezes end by step 8, so ``state_load`` is
+       low in every frozen cycle and the early value is never used.

@@ -4,7 +4,7 @@ import numpy as np
 
 from ldpc_code import CODE_BITS, DATA_BITS, LANES, POSITIONS, VNS
 
-CASE_COUNT = 12
+CASE_COUNT = 13
 ROTATION_COUNTS = (3, 4, 5, 6)
 LLR_PER_BEAT = 8
 LLR_BEATS = CODE_BITS // LLR_PER_BEAT

@@ -469,7 +469,13 @@ def case_checks(report, context, directory):
                 ok &= needed[n] == want
         text = ",".join(str(x) if x else "-" for x in needed)
         return text, ok
-    report.check("rotations needed per case (- for none)", "3x8, 5, 6, -, -", classes)
+    report.check("rotations needed per case (- for none)", "3x8, 5, 6, -, -, -", classes)
+
+    # the noise case must reach bit 9 of the 11-bit count at every R
+    def noise():
+        fewest = min(int(unsat[r][CASE_COUNT - 1]) for r in ROTATION_COUNTS)
+        return f"{fewest} at the fewest", fewest >= 512
+    report.check("unsatisfied checks of the noise case", ">= 512", noise)
 
     def clamp():
         count = int((loaded["llr"] == -16).sum())

@@ -2,7 +2,9 @@
 
 module ldpc_slice_tb;
 
-  localparam int CODEWORDS = 12;
+  localparam int CODEWORDS = 13;
+  localparam int WORKLOAD_CODEWORDS = 12;
+  localparam int NOISE_CODEWORD = 12;
   localparam int IN_BEATS = 960;
   localparam int OUT_BEATS = 96;
   localparam int MAX_UNSAT = 1536;
@@ -28,6 +30,15 @@ module ldpc_slice_tb;
 
   // status copies trail the core by about 40 fabric cycles
   localparam int COPY_SETTLE_FABRIC = 120;
+
+  // output held after a change behind a stopped codeword
+  localparam int HELD_CYCLES = 900;
+
+  // paced output, one dout_ready cycle in every PACE_CYCLES
+  // a codeword reaches its last rotation about 1,500 cycles after the first beat
+  // of the codeword behind it is taken, so the 768 paced cycles start 400 before.
+  localparam int PACE_CYCLES = 8;
+  localparam int PACE_LEAD = 1100;
 
   // line rate: one beat per 2.05 cycles
   localparam int LINE_CREDIT = 100;
@@ -192,6 +203,7 @@ module ldpc_slice_tb;
   logic [63:0] held_data;
   logic held_last;
   int seq_expected;
+  longint beat_cycle;
   int cw_sent;
   int fail_sent;
   int last_unsat_sent;
@@ -329,6 +341,11 @@ module ldpc_slice_tb;
       load_file($sformatf("out_r%0d.hex", r), 1, r);
       load_file($sformatf("unsat_r%0d.hex", r), 2, r);
     end
+
+    // the noise case sets bit 9 of the unsatisfied count
+    for (int r = 3; r <= 6; r++)
+      if (unsat_of(r, NOISE_CODEWORD) < 512)
+        fail($sformatf("test data: codeword %0d has only %0d unsatisfied checks at %0d rotations", NOISE_CODEWORD, unsat_of(r, NOISE_CODEWORD), r));
 
     // the all-zero codeword
     for (int r = 3; r <= 6; r++) begin
@@ -500,6 +517,7 @@ module ldpc_slice_tb;
     if (dout_last != (out_beat == OUT_BEATS - 1))
       fail($sformatf("codeword %0d beat %0d: dout_last %0b", head.codeword, out_beat, dout_last));
 
+    beat_cycle = core_cycle;
     out_beat++;
     if (out_beat == OUT_BEATS) begin
       void'(expected.pop_front());
@@ -860,9 +878,9 @@ module ldpc_slice_tb;
     longint interval_sum;
     int intervals;
     int interval;
-    for (int i = 0; i < CODEWORDS; i++)
+    for (int i = 0; i < WORKLOAD_CODEWORDS; i++)
       push_codeword(i, mask_of(DEFAULT_ROTATIONS));
-    wait_drain(CODEWORDS * 2400 + 6000, "workload");
+    wait_drain(WORKLOAD_CODEWORDS * 2400 + 6000, "workload");
 
     begin
       string text = "";
@@ -901,11 +919,11 @@ module ldpc_slice_tb;
       fail($sformatf("HAZARDS %0d, expected 0", hazards));
 
     // step 0 of every codeword freezes for at least 30 cycles
-    if (freeze < CODEWORDS * STEP_CYCLES)
-      fail($sformatf("FREEZE_CYCLES %0d below %0d for %0d codewords", freeze, CODEWORDS * STEP_CYCLES, CODEWORDS));
+    if (freeze < WORKLOAD_CODEWORDS * STEP_CYCLES)
+      fail($sformatf("FREEZE_CYCLES %0d below %0d for %0d codewords", freeze, WORKLOAD_CODEWORDS * STEP_CYCLES, WORKLOAD_CODEWORDS));
 
     // every cycle since reset is a freeze cycle or part of a real or bubble step
-    accounted = longint'(freeze) + STEP_CYCLES * (longint'(bubbles) + CODEWORDS * DEFAULT_ROTATIONS * ROTATION_STEPS);
+    accounted = longint'(freeze) + STEP_CYCLES * (longint'(bubbles) + WORKLOAD_CODEWORDS * DEFAULT_ROTATIONS * ROTATION_STEPS);
     $display("cycle accounting: %0d cycles since reset, %0d in freezes and steps", cycles_since_reset, accounted);
     if (cycles_since_reset - accounted < -2 * STEP_CYCLES || cycles_since_reset - accounted > 500)
       fail($sformatf("cycle accounting: %0d cycles since reset against %0d in freezes and steps", cycles_since_reset, accounted));
@@ -959,7 +977,61 @@ module ldpc_slice_tb;
     ctrl_write(3);
     wait_drain(8000, "snapshot");
 
+    // a write while the next codeword waits complete behind a stopped one
+    ctrl_write(DEFAULT_ROTATIONS);
+    repeat (CONFIG_SETTLE_CYCLES) core_tick();
+    change_behind_held_output(1'b0);
+
     check_counters("after the rotations");
+  endtask
+
+  // with dout_ready low, codeword A stops before its last rotation while B waits
+  // complete in the ring. A change of CTRL at that point must reach B and not A.
+  task automatic change_behind_held_output(bit fabric_side);
+    logic [31:0] first;
+    logic [31:0] second;
+    int codeword_a = fabric_side ? 9 : 8;
+    int codeword_b = fabric_side ? 8 : 9;
+    int rotations_a = fabric_side ? 3 : DEFAULT_ROTATIONS;
+    int rotations_b = fabric_side ? DEFAULT_ROTATIONS : 3;
+    int loaded = codewords_in;
+    int cycles = 0;
+
+    require_difference(codeword_a, 3);
+    require_difference(codeword_b, 3);
+    ready_mode = READY_HIGH;
+    ready_force_low = 1;
+    push_codeword(1, mask_of(rotations_a));
+    push_codeword(2, mask_of(rotations_a));
+    push_codeword(codeword_a, mask_of(rotations_a));
+    push_codeword(codeword_b, mask_of(rotations_b));
+    while (codewords_in < loaded + 4 && cycles < 4 * 2400) begin
+      core_tick();
+      cycles++;
+    end
+    if (codewords_in < loaded + 4)
+      fail($sformatf("held output: codeword %0d not complete in the ring after %0d cycles", codeword_b, cycles));
+    repeat (200) core_tick();
+
+    if (fabric_side) begin
+      fabric_reset_pulse(1'b0);
+      first_read_after_reset(ADDR_CTRL, 32'd5, "CTRL");
+    end else begin
+      ctrl_write(3);
+    end
+
+    // bubble steps all through the hold show that A has not begun its last rotation
+    repeat (COPY_SETTLE_FABRIC) fabric_tick();
+    reg_read(ADDR_BUBBLE_STEPS, first);
+    repeat (HELD_CYCLES) core_tick();
+    reg_read(ADDR_BUBBLE_STEPS, second);
+    $display("held output: BUBBLE_STEPS rose by %0d in %0d cycles after the change", second - first, HELD_CYCLES);
+    if (second - first < HELD_CYCLES / STEP_CYCLES - 4)
+      fail($sformatf("held output: BUBBLE_STEPS rose by %0d in %0d cycles, so codeword %0d was not waiting",
+                     second - first, HELD_CYCLES, codeword_a));
+
+    ready_force_low = 0;
+    wait_drain(12000, "held output");
   endtask
 
   task automatic run_sparse();
@@ -1037,6 +1109,78 @@ module ldpc_slice_tb;
 
     wait_drain(30000, "backpressure");
     check_counters("after backpressure");
+
+    last_rotation_wait();
+  endtask
+
+  // codeword C stops before its last rotation while the packer still holds the
+  // area of A, and A's beats are paced across that point. The packer then
+  // fetches while the write-backs of C's last real step drain.
+  task automatic last_rotation_wait();
+    logic [31:0] bubbles_before;
+    logic [31:0] bubbles_after;
+    int sent = cw_sent;
+    int loaded = codewords_in;
+    int waits;
+    int longest_gap = 0;
+    longint accepted;
+    longint resumed;
+    longint pace_start;
+    longint previous_beat;
+    longint last_beat;
+    longint first_bubble;
+
+    source_mode = SOURCE_ALWAYS;
+    ready_mode = READY_HIGH;
+    ready_force_low = 1;
+    for (int cw = 3; cw <= 6; cw++)
+      push_codeword(cw, mask_of(DEFAULT_ROTATIONS));
+
+    // C complete, then the first beat of D once C has started
+    while (codewords_in < loaded + 3)
+      core_tick();
+    accepted = beats_accepted;
+    while (beats_accepted == accepted)
+      core_tick();
+    resumed = core_cycle;
+    reg_read(ADDR_BUBBLE_STEPS, bubbles_before);
+
+    // paced output of A
+    while (core_cycle < resumed + PACE_LEAD)
+      core_tick();
+    pace_start = core_cycle;
+    previous_beat = core_cycle;
+    while (cw_sent == sent) begin
+      ready_force_low = 0;
+      core_tick();
+      ready_force_low = 1;
+      repeat (PACE_CYCLES - 1) core_tick();
+      if (beat_cycle > previous_beat) begin
+        if (beat_cycle - previous_beat > longest_gap)
+          longest_gap = int'(beat_cycle - previous_beat);
+        previous_beat = beat_cycle;
+      end
+    end
+    last_beat = beat_cycle;
+    ready_force_low = 0;
+
+    // the bubble steps end with A's last beat, and each one dates back a step
+    repeat (2 * STEP_CYCLES) core_tick();
+    reg_read(ADDR_BUBBLE_STEPS, bubbles_after);
+    waits = int'(bubbles_after - bubbles_before);
+    first_bubble = last_beat - STEP_CYCLES * waits;
+    $display("last rotation wait: %0d bubble steps, the first at cycle %0d or later, beats paced from cycle %0d to %0d, longest gap %0d",
+             waits, first_bubble, pace_start, last_beat, longest_gap);
+    if (waits < 2 || first_bubble < pace_start + 2 * STEP_CYCLES)
+      fail($sformatf("last rotation wait: %0d bubble steps, the first from cycle %0d, not inside the paced output from cycle %0d",
+                     waits, first_bubble, pace_start));
+
+    // a beat may miss a pulse or two while its bank is busy
+    if (longest_gap > 3 * PACE_CYCLES)
+      fail($sformatf("last rotation wait: %0d cycles between paced beats", longest_gap));
+
+    wait_drain(4 * 2400, "last rotation wait");
+    check_counters("after the last rotation wait");
   endtask
 
   task automatic run_framing();
@@ -1147,6 +1291,34 @@ module ldpc_slice_tb;
     push_codeword(9, mask_of(4));
     wait_drain(4000, "write after fabric reset");
     check_counters("after the second fabric reset");
+
+    // a fabric reset while the next codeword waits complete behind a stopped one
+    ctrl_write(3);
+    repeat (CONFIG_SETTLE_CYCLES) core_tick();
+    change_behind_held_output(1'b1);
+    check_counters("after a fabric reset behind a held output");
+
+    // a core reset while fabric_rst_n is still held must bring the core back to
+    // the default, because the registers behind the crossing are at their defaults.
+    ctrl_write(3);
+    repeat (CONFIG_SETTLE_CYCLES) core_tick();
+    ahb_lock();
+    fabric_tick();
+    fabric_rst_n <= 1'b0;
+    ctrl_event(DEFAULT_ROTATIONS);
+    repeat (FABRIC_RESET_CYCLES) fabric_tick();
+    core_reset_pulse();
+    begin
+      longint accepted = beats_accepted;
+      push_codeword(9, mask_of(DEFAULT_ROTATIONS));
+      wait_first_beat(accepted, "core reset under a fabric reset");
+    end
+    wait_drain(IN_BEATS + 5 * ROTATION_STEPS * STEP_CYCLES + 2000, "core reset under a fabric reset");
+    fabric_tick();
+    fabric_rst_n <= 1'b1;
+    repeat (2) fabric_tick();
+    first_read_after_reset(ADDR_CTRL, 32'd5, "CTRL");
+    check_counters("after a core reset under a fabric reset");
   endtask
 
   // both resets at an instant chosen by the trigger, at their minimum lengths
@@ -1250,8 +1422,8 @@ module ldpc_slice_tb;
   endtask
 
   task automatic run_undecodable();
-    int sequence_list[4] = '{10, 0, 11, 8};
-    for (int cw = 10; cw <= 11; cw++)
+    int sequence_list[5] = '{10, 0, 11, NOISE_CODEWORD, 8};
+    for (int cw = 10; cw <= NOISE_CODEWORD; cw++)
       for (int r = 3; r <= 6; r++)
         if (unsat_of(r, cw) == 0)
           fail($sformatf("test data: codeword %0d decodes at %0d rotations", cw, r));
@@ -1261,15 +1433,16 @@ module ldpc_slice_tb;
       wait_drain(IN_BEATS + 2 * INTERVAL_BOUND + 1000, $sformatf("codeword %0d", sequence_list[i]));
       check_counters($sformatf("after codeword %0d", sequence_list[i]));
     end
-    if (fail_sent < 2)
+    if (fail_sent < 3)
       fail($sformatf("only %0d failed codewords counted", fail_sent));
 
     ctrl_write(3);
     repeat (CONFIG_SETTLE_CYCLES) core_tick();
     push_codeword(11, mask_of(3));
+    push_codeword(NOISE_CODEWORD, mask_of(3));
     push_codeword(9, mask_of(3));
     push_codeword(10, mask_of(3));
-    wait_drain(3 * 1500 + 3000, "three rotations");
+    wait_drain(4 * 1500 + 3000, "three rotations");
     check_counters("after three rotations");
   endtask
 
@@ -1564,6 +1737,7 @@ module ldpc_slice_tb;
     in_codeword = 0;
     hold_pending = 0;
     seq_expected = 0;
+    beat_cycle = 0;
     cw_sent = 0;
     fail_sent = 0;
     last_unsat_sent = 0;
