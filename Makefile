@@ -9,3 +9,18 @@ all: model
 -include model/model.mk
 -include tb/tb.mk
 -include flow/flow.mk
+
+.PHONY: ci ci-early ci-check-floorplan
+
+ci:
+	bash tests/run_ci.sh
+
+# on the global placement that ci-flow leaves
+ci-early:
+	signoff run signoff/ldpc_slice.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb -j 8
+
+ci-check-floorplan:
+	CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb MOVED_ODB=$(FLOW_WORK)/moved_pin.odb openroad -no_init -exit flow/scripts/move_pin.tcl
+	! $(CHECK_FLOORPLAN) $(FLOW_WORK)/moved_pin.odb > $(FLOW_WORK)/check_floorplan_test.log
+	grep -q "FAIL: pin llr_valid is on the north edge, not the west edge" $(FLOW_WORK)/check_floorplan_test.log
+	@echo "check-floorplan rejected the moved pin"

@@ -38,3 +38,24 @@ reason = "asynchronous reset inputs, each synchronized in its own domain"
 scheme = "synchroniser"
 from = ["u_reg_block/u_config_tx/*", "u_reg_block/u_config_rx/*", "u_reg_block/u_status_tx/*", "u_reg_block/u_status_rx/*"]
 reason = "four-phase level handshake: request and acknowledge levels through two-flop synchronizers"
+
+# The specification gives the scan ports a budget in the shift mode only. In the functional mode
+# the chain outputs are driven by functional flops and take the status budget.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.475]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*_clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*_rst_n"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5

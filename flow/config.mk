@@ -1,0 +1,52 @@
+export DESIGN_NAME = ldpc_slice
+export DESIGN_NICKNAME = ldpc_slice
+export PLATFORM = asap7
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
+# design sources and constraints
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(FLOW_DIR)/ldpc_slice.sdc
+export LDPC_FLOW_DIR = $(FLOW_DIR)
+
+# memories
+SRAM_NAMES = fakeram7_64x256 fakeram_256x128
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(LIB_DIR)/$(name).lib)
+
+# libraries and corners
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = WC BC
+# The RVT buffers are read only for the port driver that the SDC names. They are never used.
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+
+# synthesis
+export SYNTH_SCRIPT = $(FLOW_DIR)/scripts/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export SYNTH_HIER_SEPARATOR = /
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
+export ABC_CLOCK_PERIOD_IN_PS = 950
+
+# floorplan
+export DIE_AREA = 0 0 278.10 278.10
+export CORE_AREA = 1.08 1.08 277.02 277.02
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_replace.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/keep_out_release.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supplies.tcl
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export HOLD_SLACK_MARGIN = 10

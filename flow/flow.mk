@@ -1,0 +1,69 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_CORES ?= 8
+FLOW_VARIANT ?= base
+FLOW_WORK := $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/ldpc_slice/$(FLOW_VARIANT)
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/ldpc_slice/$(FLOW_VARIANT)
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/ldpc_slice/$(FLOW_VARIANT)
+PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
+
+FLOW_VERILOG ?= $(shell $(PYTHON) -c 'import json; print(" ".join("$(CURDIR)/" + f for f in json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on make's command line.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+
+ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' VERILOG_FILES='$(FLOW_VERILOG)'
+
+CHECK_FLOORPLAN = openroad -python -exit flow/scripts/check_floorplan.py --floorplan $(FLOW_RESULTS)/2_floorplan.odb
+
+# scripts that need the flow's libraries and corners run inside ORFS
+ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(strip $(1)) RUN_LOG_NAME_STEM=$(strip $(2))
+
+.PHONY: synth floorplan place ci-flow early check-floorplan check-floorplan-test ir flow-clean
+
+synth:
+	@test -n "$(FLOW_VERILOG)" || { echo "design.json lists no files"; exit 1; }
+	$(ORFS) synth
+	$(PYTHON) flow/scripts/unit_cells.py $(FLOW_REPORTS)/synth_units.txt > $(FLOW_REPORTS)/synth_units.rst
+	@cat $(FLOW_REPORTS)/synth_units.rst
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+	CHECK_ODB=$(PLACED_ODB) CHECK_SDC=$(FLOW_RESULTS)/3_place.sdc $(call ORFS_RUN, flow/scripts/place_summary.tcl, 3_place_summary)
+
+ci-flow: floorplan
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+	CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(CURDIR)/flow/ldpc_slice.sdc \
+		$(call ORFS_RUN, flow/scripts/ci_checks.tcl, ci_flow)
+	CHECK_ODB=$(FLOW_RESULTS)/2_floorplan.odb $(call ORFS_RUN, flow/scripts/grid_check.tcl, ci_grid)
+	$(CHECK_FLOORPLAN) --global-placement $(FLOW_RESULTS)/3_3_place_gp.odb
+
+early: place
+	signoff run signoff/ldpc_slice.toml --early $(PLACED_ODB)
+
+check-floorplan: place
+	$(CHECK_FLOORPLAN) $(PLACED_ODB)
+
+# The check must reject a database in which one pin has left its edge.
+check-floorplan-test: place
+	CHECK_ODB=$(PLACED_ODB) MOVED_ODB=$(FLOW_WORK)/moved_pin.odb openroad -no_init -exit flow/scripts/move_pin.tcl
+	! $(CHECK_FLOORPLAN) $(FLOW_WORK)/moved_pin.odb > $(FLOW_LOGS)/check_floorplan_test.log
+	grep -q "FAIL: pin llr_valid is on the north edge, not the west edge" $(FLOW_LOGS)/check_floorplan_test.log
+	@echo "check-floorplan rejected the moved pin"
+
+ir: place
+	CHECK_ODB=$(PLACED_ODB) IR_DIR=$(FLOW_REPORTS)/ir $(call ORFS_RUN, flow/scripts/static_ir.tcl, 3_ir)
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results/asap7/ldpc_slice/$(FLOW_VARIANT) $(FLOW_WORK)/logs/asap7/ldpc_slice/$(FLOW_VARIANT) \
+		$(FLOW_WORK)/reports/asap7/ldpc_slice/$(FLOW_VARIANT) $(FLOW_WORK)/objects/asap7/ldpc_slice/$(FLOW_VARIANT)
+
+# setup slack of the 768 two-minimum loop registers on the placed database
+two-min-report: place
+	CHECK_ODB=$(PLACED_ODB) CHECK_SDC=$(CURDIR)/flow/ldpc_slice.sdc REPORT_FILE=$(FLOW_REPORTS)/two_min_slack.txt \
+		$(call ORFS_RUN, flow/scripts/two_min_report.tcl, 3_two_min)

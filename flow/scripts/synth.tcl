@@ -1,0 +1,67 @@
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+
+set top $::env(DESIGN_NAME)
+hierarchy -check -top $top
+
+# units keep their hierarchy until they are counted
+set units [tee -q -s result.string select -list-mod $top %M $top %d A:blackbox %d]
+foreach unit [split [string trim $units] "\n"] {
+  if {$unit ne ""} {
+    setattr -mod -set keep_hierarchy 1 $unit
+  }
+}
+
+# generic synthesis
+set synth_args [list {*}$::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+synth -flatten -top $top -run :fine {*}$synth_args
+synth -top $top -run fine: {*}$synth_args
+chformal -remove
+delete t:\$print
+opt -purge
+
+# clock gates on register enables
+# Groups under eight registers keep their enable mux, because a gate costs more than it saves there.
+setattr -set ldpc_rtl_gate 1 t:ICG*
+set gate_cell $::env(CLOCK_GATE_CELL)
+clockgate -pos $gate_cell ENA:CLK:GCLK -min_net_size 8
+
+# register names
+splitnets
+yosys rename -wire -suffix _reg t:\$_*DFF*
+
+# mapping
+techmap -map $::env(LATCH_MAP_FILE)
+dfflibmap -liberty [lindex $::env(WC_NLDM_DFF_LIB_FILE) 0] {*}$lib_dont_use_args
+opt
+setundef -zero
+abc {*}$abc_args
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# cell count by unit
+tee -o $::env(REPORTS_DIR)/synth_units.txt stat -top $top {*}$lib_args
+
+# flat netlist
+setattr -mod -unset keep_hierarchy
+scratchpad -set flatten.separator $::env(SYNTH_HIER_SEPARATOR)
+flatten
+opt_clean -purge
+
+# The inserted gates take the test enable, so that every gate passes the clock in shift.
+set inserted [tee -q -s result.string select -list t:$gate_cell a:ldpc_rtl_gate %d]
+yosys cd $top
+foreach gate [split [string trim $inserted] "\n"] {
+  if {$gate eq ""} continue
+  connect -port [string range $gate [string length $top/] end] SE test_mode
+}
+yosys cd
+setattr -unset ldpc_rtl_gate
+
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v

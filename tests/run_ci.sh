@@ -1,0 +1,28 @@
+#!/usr/bin/env bash
+# each step runs even when an earlier one failed; the last line counts them
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "== $name: pass"
+  else
+    failed=$((failed + 1))
+    echo "== $name: FAIL"
+  fi
+}
+
+step model make model
+step signoff-function signoff run signoff/ldpc_slice.toml --only lock,design,bench,coverage,mutants -j 8
+step flow make ci-flow
+step early make ci-early
+step floorplan-check make ci-check-floorplan
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
