@@ -67,3 +67,8 @@ flow-clean:
 two-min-report: place
 	CHECK_ODB=$(PLACED_ODB) CHECK_SDC=$(CURDIR)/flow/ldpc_slice.sdc REPORT_FILE=$(FLOW_REPORTS)/two_min_slack.txt \
 		$(call ORFS_RUN, flow/scripts/two_min_report.tcl, 3_two_min)
+
+# registers coloured by unit, macros in grey
+picture: place
+	CHECK_ODB=$(PLACED_ODB) DUMP_FILE=$(FLOW_REPORTS)/placement.txt openroad -no_init -exit flow/scripts/dump_placement.tcl
+	$(PYTHON) flow/scripts/placement_picture.py $(FLOW_REPORTS)/placement.txt doc/images/placement.png
