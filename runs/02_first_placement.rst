@@ -83,3 +83,17 @@ Not checked
 -----------
 
 Routing congestion was estimated by the placer only. No global route was run.
+
+Two-minimum loop
+----------------
+
+``make two-min-report`` times the D pins of the 768 loop registers (min1, min2 and the index of
+min1 in each of 64 lanes) on this placement at SS, with estimated wires and ideal clocks. Every
+endpoint has a path and positive slack, and no exception of the SDC reaches them::
+
+   two-minimum loop: 768 endpoints, worst setup slack 96.7 ps at SS
+   PASS: every two-minimum loop endpoint has positive setup slack
+
+The worst endpoints are bits of min2, whose path starts at the layer-start broadcast of each
+processor. A first run of the script, with a pattern that did not allow for the escaped
+hierarchy separator, found no register and failed as it should.

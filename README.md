@@ -11,8 +11,13 @@ on an asynchronous fabric clock holds the configuration and status.
 ![placement](doc/images/placement.png)
 
 The design is **not signed off**. It is synthesized and placed at full size on
-its own floorplan. Clock tree, routing and the full sign-off run have not been
-done yet (see Open items).
+its own floorplan, and a trial global route closes with no overflow. The
+project's own clock tree, detailed routing and the full sign-off run have not
+been done yet (see Open items).
+
+The picture shows the placed registers coloured by unit (processor 0 red,
+processor 1 orange, crossbar blue, scheduler green, packer purple, ring writer
+cyan, register block yellow) and the ten SRAMs in grey.
 
 ## Targets and results
 
@@ -28,7 +33,8 @@ done yet (see Open items).
 | Outline | aspect at most 1.25 | 278.1 x 278.1 um | flow/config.mk |
 | SLVT share | at most 35% | 9.5% placed | runs/02_first_placement.rst |
 | Static IR per rail | 2% | VDD 2.45%, VSS 3.06% at placement (estimate) | runs/02_first_placement.rst |
-| Two-minimum loop endpoints | positive setup slack at SS | not yet reported on the placed design | |
+| Two-minimum loop endpoints | positive setup slack at SS, no exceptions | 768 endpoints, worst +96.7 ps (placed, ideal clocks) | `make two-min-report` on runs/02_first_placement.rst |
+| Routing | no overflow | global route 0 overflow (trial with the stock tree) | runs/05_first_global_route.rst |
 | Sign-off | SIGNOFF PASS | not run beyond function and early checks | |
 
 Figures come from the runs named, on the commit that adds this README or
@@ -56,6 +62,7 @@ earlier commits with the same RTL.
 | `make ci-flow` | synthesis, floorplan and global placement, with the flow's constraint, macro and supply checks |
 | `make ci` | the continuous-integration run: the three above, `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --early` on the placed database and the floorplan and scan check |
 | `make place` | the flow through detailed placement |
+| `make scan-sim`, `make xcheck` | scan shift of the placed netlist in Verilator and the four-state reset run of the synthesized netlist in Icarus (see doc/verification.rst) |
 
 The test command is `make ci` (`.ci/run` calls it step by step). It needs the
 machine's `signoff` command, which is the project's sign-off tool, together
