@@ -9,6 +9,8 @@ all: model
 -include model/model.mk
 -include tb/tb.mk
 -include flow/flow.mk
+-include tests/scan/scan.mk
+-include tests/xcheck/xcheck.mk
 
 .PHONY: ci ci-early ci-check-floorplan
 

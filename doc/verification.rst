@@ -303,8 +303,9 @@ table, and no other check failed on the earlier version.
 This testbench does not check the following:
 
 - Unknown values. Verilator simulates two states, so the unknown-value check
-  acts only in four-state simulation.
-- Scan shift and the shift mode.
+  acts only in four-state simulation. The four-state reset run of the
+  netlist simulations below covers the outputs after reset.
+- Scan shift and the shift mode, which the netlist simulations below cover.
 - Saturation of the 16-bit counters. The runs are too short to reach it.
 - ``CTRL`` bits 31 to 3, which the specification leaves open.
 - The rule that every codeword after one that took a new ``CTRL`` value also
@@ -378,3 +379,142 @@ reach, for the reasons below.
      - Not observable. The first layer state of a codeword is read in step
        11, for rotation 2, and freezes end by step 8, so ``state_load`` is
        low in every frozen cycle and the early value is never used.
+
+Netlist simulations
+-------------------
+
+Two simulations run on netlists of the flow instead of the RTL, with the
+platform's ASAP7 cell models and the SRAM and clock gate models of
+``tb/models``. The platform ships models for RVT cells only, so
+``tests/cell_models.py`` writes the LVT (``_L``) and SLVT (``_SL``) cells at
+run time, renamed from the RVT ones, into ``build/``. Both commands take the
+flow variant of the database, as in ``make scan-sim FLOW_VARIANT=rtl``. A
+missing database, netlist, model or log line fails the run.
+
+Scan shift
+^^^^^^^^^^
+
+``make scan-sim`` writes the netlist of ``3_place.odb`` with OpenROAD and
+follows each chain from ``scan_in`` to ``scan_out`` through the SI pins and
+through the buffers and inverters that repair placed on the chain nets. The
+traced lengths must equal the ``FLW-0923`` lines of the stitching log. The
+testbench ``tests/scan/scan_shift_tb.sv`` is built by Verilator with random
+initial values (``--x-initial unique``, ``+verilator+rand+reset+2``) and
+holds the shift mode: ``scan_en`` and ``test_mode`` at 1, both resets high,
+and both clocks at 10 ns, ``fabric_clk`` 2.5 ns behind ``core_clk``.
+
+Verilator evaluates the flop UDP of the cell models as logic, so that a chain
+of them shifts through every stage on one edge. The copy for Verilator
+replaces that UDP by an edge-triggered process with a nonblocking assignment.
+The generated C++ is compiled at -O0, because at the default -Os it takes
+far longer to compile than the shift takes to run.
+
+Every chain shifts a pseudo-random sequence of its length plus 64 bits,
+driven and sampled on the falling edge of its clock. The first 64 bits must
+appear at ``scan_out`` exactly one chain length later. Each stage goes from QN
+to SI and inverts, so the expected bits are inverted when the path has an odd
+number of flops and inverters. A chain that fails is searched for the shift
+at which the sequence did come out, which the failure message gives.
+
+=====  ==========  =====  ========  ======
+Chain  Clock       Flops  Inverted  Result
+=====  ==========  =====  ========  ======
+0      core_clk    4,055  yes       pass
+1      core_clk    4,055  yes       pass
+2      core_clk    4,055  yes       pass
+3      core_clk    4,056  no        pass
+4      core_clk    4,055  yes       pass
+5      core_clk    4,055  yes       pass
+6      core_clk    4,056  no        pass
+7      fabric_clk  144    no        pass
+=====  ==========  =====  ========  ======
+
+``make scan-sim-broken`` ties the SI of the middle flop of chain 3 to 0 in a
+copy of the netlist. It passes only when chain 3 fails and the other seven
+pass. The flop is ``u_ring_writer/asm_q[15]_reg``, flop 2,029 of 4,056.
+
+Four-state reset
+^^^^^^^^^^^^^^^^
+
+``make xcheck`` runs ``tests/xcheck/xcheck_tb.sv`` in Icarus Verilog 13 on
+``1_2_yosys.v``, the synthesized netlist before scan replacement. Icarus
+cannot read the array parameters of ``ldpc_tables_pkg``, so the RTL is not
+used. Icarus skips the ``ifnone`` edge paths of the asynchronous set and
+reset flops with a warning, and the run-time copy of the models leaves them
+out. Those cells are not in the netlist. A warning from Icarus fails the run.
+
+Every flop, latch and SRAM word starts unknown. Both resets are low from time
+zero, and each is released on a falling edge after 8 rising edges of its own
+clock (0.95 ns and 2.5 ns). The inputs are idle: no LLR beat, ``dout_ready``
+high, no AHB transfer, and ``scan_en`` and ``test_mode`` low. At every
+falling edge from the eighth edge of reset to 200 cycles after release, the
+outputs below must be 0 or 1.
+
+============  ==================================================  =====
+Clock         Outputs                                             Bits
+============  ==================================================  =====
+core_clk      llr_ready, dout_valid, dout_last, status_pass,      31
+              status_unsat, status_seq
+fabric_clk    ahb_hreadyout, ahb_hresp                            2
+============  ==================================================  =====
+
+``make xcheck-broken`` gives ``u_packer/dout_valid_reg`` its own QN as D in
+a copy of the netlist, so that the flop never sees the reset. It passes only
+when the run fails with ``dout_valid`` unknown.
+
+Results
+^^^^^^^
+
+Times are wall-clock seconds on a machine shared with flow runs. Builds use
+at most four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 10 48
+
+   * - Command
+     - Result
+     - Build (s)
+     - Run (s)
+     - Figures
+   * - ``scan-sim``
+     - pass
+     - 1,023
+     - 1
+     - 8 of 8 chains, 64 of 64 bits at ``scan_out`` after exactly the
+       traced length
+   * - ``scan-sim-broken``
+     - fails as expected
+     - 1,012
+     - 1
+     - Chain 3 has 39 of 64 bits wrong and the sequence does not appear
+       at any shift, the other seven pass
+   * - ``xcheck``
+     - pass
+     - 22
+     - 55
+     - Core outputs known from the third edge of reset, fabric outputs
+       from the first, in 201 of 201 cycles
+   * - ``xcheck-broken``
+     - fails as expected
+     - 23
+     - 56
+     - ``dout_valid`` unknown from core edge 10 (the second edge after
+       release), 199 of 201 cycles
+
+The scan build includes writing the netlist (about 10 s) and about a minute
+of C++ compile. The rest is Verilator itself on the flat netlist, which puts
+each scan target at about 17 minutes. The xcheck targets take under
+1.5 minutes each.
+
+``ahb_hreadyout`` and ``ahb_hresp`` are driven by tie cells in the
+netlist, so their check cannot fail. ``dout_data`` stays unknown in all 64
+bits, because the packer's data register is not reset and is not loaded
+without a codeword, which the specification allows.
+
+The netlist simulations do not check the following:
+
+- Timing. The cell models have zero delay and no SDF is annotated.
+- Capture, the switch of ``scan_en`` and the shift of the functional
+  values, and whether the SRAM enables stay off in shift mode.
+- Unknown values in the placed netlist, or after a codeword has passed.
