@@ -10,6 +10,8 @@ Record                      Stage reached          WNS (ps)  TNS (ps)   Hold (ps
 03_power_grid               placement, IR          -         -          -          -                -      20,210
 04_processor_count          synthesis (P = 2)      -         -          -          -                -      -
 05_first_global_route       global route (trial)   (1)       (1)        -          0                -      -
+06_ci_flow_and_placement    detailed placement     -0.8      -0.8       -14.0 (FF) 8.05% of tiles   -      20,125
+                                                                                   (placer)
 ==========================  =====================  ========  =========  =========  ===============  =====  ===================
 
 (1) Not meaningful: the port budgets were not re-read after the stock clock tree step.

@@ -1,7 +1,4 @@
-"""Holds a placed ldpc_slice database and the flow settings to the floorplan and scan targets.
-
-Run with openroad -python -exit check_floorplan.py --floorplan FLOORPLAN.odb PLACED.odb
-"""
+"""Usage: openroad -python -exit check_floorplan.py --floorplan FLOORPLAN.odb PLACED.odb"""
 import argparse
 import fnmatch
 import os

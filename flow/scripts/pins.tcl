@@ -1,5 +1,3 @@
-set block [ord::get_db_block]
-
 proc ports {args} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {

@@ -9,7 +9,7 @@ estimate_parasitics -placement
 set endpoints {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  if {[regexp {u_proc_[01]\\?/g_lane\\?\[\d+\\?\]\.u_lane\.(loop_state\\?\[[0-7]\\?\]|index\\?\[[0-3]\\?\])_reg$} $name]} {
+  if {[regexp {u_proc_[01]\\?/g_lane\\?\[\d+\\?\]\.u_lane(?:\\?/|\.)(loop_state\\?\[[0-7]\\?\]|index\\?\[[0-3]\\?\])_reg$} $name]} {
     lappend endpoints $name
   }
 }
