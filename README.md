@@ -27,18 +27,23 @@ cyan, register block yellow) and the ten SRAMs in grey.
 | Freeze cycles per codeword | plan about 36 | 62 | `+test=workload` |
 | Testbench runs | all pass | 12 of 12, bit-exact against the model | `signoff run --only lock,design,bench` |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass; 28 of 30 and 17 of 20 | `signoff run --only coverage,mutants` |
-| Core clock | 950 ps at SS | placed WNS -11.8 ps, TNS -28.8 ps (ideal clocks) | runs/02_first_placement.rst |
-| Placed cells | about 50,000 | 127,221 | runs/02_first_placement.rst |
+| Core clock | 950 ps at SS | placed WNS -0.8 ps, TNS -0.8 ps (ideal clocks, estimated wires) | runs/06_ci_flow_and_placement.rst |
+| Placed cells | about 50,000 | 126,353 | runs/06_ci_flow_and_placement.rst |
 | Utilization at floorplan | 46% | 45.8% | runs/01_first_synthesis.rst |
 | Outline | aspect at most 1.25 | 278.1 x 278.1 um | flow/config.mk |
-| SLVT share | at most 35% | 9.5% placed | runs/02_first_placement.rst |
-| Static IR per rail | 2% | VDD 2.45%, VSS 3.06% at placement (estimate) | runs/02_first_placement.rst |
+| SLVT share | at most 35% | 9.6% placed | runs/06_ci_flow_and_placement.rst |
+| Static IR per rail | 2% | VDD 2.62%, VSS 2.38% at placement (vectorless estimate) | runs/06_ci_flow_and_placement.rst |
 | Two-minimum loop endpoints | positive setup slack at SS, no exceptions | 768 endpoints, worst +96.7 ps (placed, ideal clocks) | `make two-min-report` on runs/02_first_placement.rst |
 | Routing | no overflow | global route 0 overflow (trial with the stock tree) | runs/05_first_global_route.rst |
+| Early sign-off | PARTIAL with every judged item passing | placement, constrained, exceptions, sdc pass | `make ci-early` |
+| Scan chains | every chain shifts | 8 chains of 4,055, 4,056 and 144 flops shift on the placed netlist | `make scan-sim FLOW_VARIANT=rtl` |
 | Sign-off | SIGNOFF PASS | not run beyond function and early checks | |
 
-Figures come from the runs named, on the commit that adds this README or
-earlier commits with the same RTL.
+Figures come from the runs named. Every run used the RTL of the commit that
+adds this README, which is unchanged since the RTL first passed the testbench.
+The picture and the two-minimum figure come from ``02_first_placement``, the
+other placement figures from ``06_ci_flow_and_placement``. The SRAM views are
+typical only, so every timing and IR figure is an estimate.
 
 ## Layout of the repository
 
