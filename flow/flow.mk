@@ -34,7 +34,8 @@ floorplan: synth
 
 place: floorplan
 	$(ORFS) place
-	CHECK_ODB=$(PLACED_ODB) CHECK_SDC=$(FLOW_RESULTS)/3_place.sdc $(call ORFS_RUN, flow/scripts/place_summary.tcl, 3_place_summary)
+	test $(FLOW_LOGS)/3_place_summary.log -nt $(PLACED_ODB) || \
+		CHECK_ODB=$(PLACED_ODB) CHECK_SDC=$(FLOW_RESULTS)/3_place.sdc $(call ORFS_RUN, flow/scripts/place_summary.tcl, 3_place_summary)
 
 ci-flow: floorplan
 	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb

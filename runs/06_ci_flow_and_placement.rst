@@ -93,6 +93,15 @@ the global placement of a clean checkout passes every item it judges::
    PASS  exceptions   3 of 3 items passed, 258 s
    PASS  sdc          23 of 23 items passed, 258 s
 
+Rebuild
+-------
+
+Synthesis then set the hierarchy separator before the first flatten as well, so that registers
+inside a unit are named with ``/`` throughout (``u_xbar/u_pending/line_hd_bank[9]_reg``, where
+``u_xbar/u_pending.line_hd_bank[9]_reg`` stood before). The flow was rebuilt from a clean
+``build/flow`` with ``make place``, ``check-floorplan``, ``check-floorplan-test`` and ``ir``.
+Cell count, timing, overflow and the check results came out the same as above.
+
 Not checked
 -----------
 

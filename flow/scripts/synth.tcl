@@ -13,6 +13,7 @@ foreach unit [split [string trim $units] "\n"] {
 }
 
 # generic synthesis
+scratchpad -set flatten.separator $::env(SYNTH_HIER_SEPARATOR)
 set synth_args [list {*}$::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -flatten -top $top -run :fine {*}$synth_args
 synth -top $top -run fine: {*}$synth_args
@@ -46,7 +47,6 @@ tee -o $::env(REPORTS_DIR)/synth_units.txt stat -top $top {*}$lib_args
 
 # flat netlist
 setattr -mod -unset keep_hierarchy
-scratchpad -set flatten.separator $::env(SYNTH_HIER_SEPARATOR)
 flatten
 opt_clean -purge
 
