@@ -21,7 +21,7 @@ CHECK_FLOORPLAN = openroad -python -exit flow/scripts/check_floorplan.py --floor
 # scripts that need the flow's libraries and corners run inside ORFS
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(strip $(1)) RUN_LOG_NAME_STEM=$(strip $(2))
 
-.PHONY: synth floorplan place ci-flow early check-floorplan check-floorplan-test ir flow-clean
+.PHONY: synth floorplan place cts grt route final ci-flow early check-floorplan check-floorplan-test ir flow-clean
 
 synth:
 	@test -n "$(FLOW_VERILOG)" || { echo "design.json lists no files"; exit 1; }
@@ -36,6 +36,18 @@ place: floorplan
 	$(ORFS) place
 	test $(FLOW_LOGS)/3_place_summary.log -nt $(PLACED_ODB) || \
 		CHECK_ODB=$(PLACED_ODB) CHECK_SDC=$(FLOW_RESULTS)/3_place.sdc $(call ORFS_RUN, flow/scripts/place_summary.tcl, 3_place_summary)
+
+cts: place
+	$(ORFS) cts
+
+grt: cts
+	$(ORFS) grt
+
+route: grt
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
 
 ci-flow: floorplan
 	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb

@@ -36,8 +36,20 @@ reason = "asynchronous reset inputs, each synchronized in its own domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_block/u_config_tx/*", "u_reg_block/u_config_rx/*", "u_reg_block/u_status_tx/*", "u_reg_block/u_status_rx/*"]
+from = ["u_reg_block.config_req_reg", "u_reg_block.config_ack_reg", "u_reg_block.status_req_reg", "u_reg_block.status_ack_reg"]
 reason = "four-phase level handshake: request and acknowledge levels through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_block.config_hold[*]_reg"]
+to = ["u_reg_block.cfg_rotations[*]_reg"]
+reason = "the holding registers load only while request and acknowledge are both low, and the core takes them once its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_block.status_hold[*]_reg"]
+to = ["u_reg_block.status_fabric[*]_reg"]
+reason = "the holding registers load only while request and acknowledge are both low, and the fabric takes them once its synchronized request is high"
 
 # The specification gives the scan ports a budget in the shift mode only. In the functional mode
 # the chain outputs are driven by functional flops and take the status budget.

@@ -1,0 +1,116 @@
+# sram clock pins onto the register tree
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# A leaf is a tree buffer that drives register clock pins and reaches the root port through
+# buffers only, so that no clock gate stands in between.
+proc leaf_root {net} {
+  set drives_register 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+      set drives_register 1
+    }
+  }
+  if {!$drives_register} { return "" }
+  while {[llength [$net getBTerms]] == 0} {
+    set inst [driver_inst $net]
+    if {$inst eq "" || ![string match BUF* [[$inst getMaster] getName]]} { return "" }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+set block [ord::get_db_block]
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  set root [leaf_root $net]
+  if {$root ne ""} {
+    lassign [$inst getLocation] x y
+    dict lappend leaves $root [list $x $y $net]
+  }
+}
+
+# Each memory gets a clock buffer of its own, fed from the first net up its nearest leaf's branch
+# that arrives at least sram_lead ahead of the leaf, so that the memory is clocked ahead of its
+# registers. That meets its 50 ps input hold without delay cells, and gives the read paths the lead.
+set sram_lead 150
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc arrival {inst pin} {
+  return [get_property [sta::find_pin "[$inst getName]/$pin"] arrival_max_rise]
+}
+
+set sram_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name root
+  set iterm [[$block findInst $inst_name] findITerm clk]
+  set box [$iterm getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach leaf [dict get $leaves $root] {
+    lassign $leaf x y net
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+
+  set buffer [driver_inst $best]
+  set target [expr {[arrival $buffer Y] - $sram_lead}]
+  while {[arrival $buffer A] > $target} {
+    set upper [driver_inst [[$buffer findITerm A] getNet]]
+    if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} break
+    set buffer $upper
+  }
+  set branch [[$buffer findITerm A] getNet]
+
+  set name [string map {"\\/" _} $inst_name]
+  set clock_buffer [odb::dbInst_create $block $sram_master "clkbuf_sram_$name"]
+  set clock_net [odb::dbNet_create $block "clknet_sram_$name"]
+  $clock_net setSigType CLOCK
+  [$clock_buffer findITerm A] connect $branch
+  [$clock_buffer findITerm Y] connect $clock_net
+  $iterm connect $clock_net
+  set macro_box [[$block findInst $inst_name] getBBox]
+  set side [expr {$px - [$macro_box xMin] < [$macro_box xMax] - $px ? -3000 : 3000}]
+  $clock_buffer setLocation [expr {$px + $side}] $py
+  $clock_buffer setPlacementStatus PLACED
+  puts [format "%s/clk from %s through its own buffer, leaf %s %.1f um away" $inst_name [$branch getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+source $::env(LDPC_FLOW_DIR)/scripts/scan_reorder.tcl
+global_connect
+detailed_placement
+
+# port budgets from the built tree
+estimate_parasitics -placement
+set ::clock_tree_built 1
+source $::env(LDPC_FLOW_DIR)/ldpc_slice.sdc
+
+# Both sign-off modes hold scan_en and test_mode by case analysis, so their fanout trees are never
+# timed there. From the tree on, the flow bounds them by the fabric period, in place of the
+# crossing bound into the fabric domain and the core period, so that repair does not chase them.
+set_max_delay 2500 -from [get_ports {scan_en test_mode}]
+
+report_clock_skew -setup
+report_clock_skew -hold
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+set hold_before [llength [get_cells -quiet hold*]]
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+puts "hold buffers added after the tree: [expr {[llength [get_cells -quiet hold*]] - $hold_before}]"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1

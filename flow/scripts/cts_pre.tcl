@@ -1,0 +1,16 @@
+# Clock nets are routed on M4 to M7 (the platform's MIN_CLK_ROUTING_LAYER), so the tree is
+# built against M5's resistance, not the platform's mean of 51 ohm/um.
+set_wire_rc -clock -layer M5
+
+# The tree builder would put the memories on a macro tree of their own, clocked well ahead of
+# the registers. Their clock pins are taken off here and hung on the register tree afterwards.
+set ::sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  lappend ::sram_clock_pins [list [$inst getName] [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+puts "sram clock pins taken off the tree: [llength $::sram_clock_pins]"
+
+source $::env(LDPC_FLOW_DIR)/scripts/clone_gates.tcl
