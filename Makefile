@@ -11,6 +11,7 @@ all: model
 -include flow/flow.mk
 -include tests/scan/scan.mk
 -include tests/xcheck/xcheck.mk
+-include tests/signoff.mk
 
 .PHONY: ci ci-early ci-check-floorplan
 

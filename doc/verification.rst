@@ -389,12 +389,14 @@ platform's ASAP7 cell models and the SRAM and clock gate models of
 ``tests/cell_models.py`` writes the LVT (``_L``) and SLVT (``_SL``) cells at
 run time, renamed from the RVT ones, into ``build/``. Both commands take the
 flow variant of the database, as in ``make scan-sim FLOW_VARIANT=rtl``. A
-missing database, netlist, model or log line fails the run.
+missing database, netlist, model or log line fails the run. ``make signoff``
+runs both on the final layout (see Sign-off below).
 
 Scan shift
 ^^^^^^^^^^
 
-``make scan-sim`` writes the netlist of ``3_place.odb`` with OpenROAD and
+``make scan-sim`` writes the netlist of ``3_place.odb`` (or of the database
+named by ``SCAN_ODB``) with OpenROAD, without taps, fill and decaps, and
 follows each chain from ``scan_in`` to ``scan_out`` through the SI pins and
 through the buffers and inverters that repair placed on the chain nets. The
 traced lengths must equal the ``FLW-0923`` lines of the stitching log. The
@@ -442,6 +444,10 @@ cannot read the array parameters of ``ldpc_tables_pkg``, so the RTL is not
 used. Icarus skips the ``ifnone`` edge paths of the asynchronous set and
 reset flops with a warning, and the run-time copy of the models leaves them
 out. Those cells are not in the netlist. A warning from Icarus fails the run.
+``XCHECK_NETLIST`` names another netlist. The final netlist ``6_final.v``
+also contains scan flops (``SDFH``, with ``scan_en`` low), the clock tree and
+hold buffers, and no physical-only cells, and the same models and testbench
+serve it.
 
 Every flop, latch and SRAM word starts unknown. Both resets are low from time
 zero, and each is released on a falling edge after 8 rising edges of its own
@@ -517,4 +523,97 @@ The netlist simulations do not check the following:
 - Timing. The cell models have zero delay and no SDF is annotated.
 - Capture, the switch of ``scan_en`` and the shift of the functional
   values, and whether the SRAM enables stay off in shift mode.
-- Unknown values in the placed netlist, or after a codeword has passed.
+- Unknown values after a codeword has passed.
+
+Sign-off
+--------
+
+``make signoff`` rebuilds the flow to GDS with ``make final`` and then runs
+``make signoff-checks``, whose steps are listed below. Every step runs even
+when an earlier one failed, and the target fails at the end when any step
+failed. A failed rebuild stops the target before the steps, because they would
+judge an older layout. ``make signoff-checks`` alone runs the steps on the
+files of a finished flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Step
+     - Command
+     - Passes when
+   * - ``signoff-run``
+     - ``signoff run signoff/ldpc_slice.toml --record -j 8``, which also
+       writes ``runs/signoff.csv``
+     - the verdict is SIGNOFF PASS or SIGNOFF OPEN
+   * - ``final-scan-sim``
+     - ``make scan-sim`` on ``6_final.odb``
+     - every chain shifts
+   * - ``final-xcheck``
+     - ``make xcheck`` on ``6_final.v``
+     - no control output is unknown after reset
+   * - ``slvt-share``
+     - ``flow/scripts/slvt_share.tcl`` on ``6_final.odb``
+     - SLVT cells are at most 35% of the placed standard cells
+   * - ``final-two-min``
+     - ``flow/scripts/two_min_report.tcl`` on ``6_final.odb`` with
+       ``6_final.spef``
+     - every two-minimum loop endpoint has positive setup slack at SS, and
+       no path exception covers one
+   * - ``final-check-floorplan``
+     - ``flow/scripts/check_floorplan.py`` on ``6_final.odb``
+     - the floorplan and scan targets hold
+
+``FINAL_ODB``, ``FINAL_NETLIST`` and ``FINAL_SPEF`` name the database, the
+netlist and the SPEF, and default to the ``6_final`` files of the flow
+variant. The SPEF is the one that OpenRCX writes in the flow's final report.
+The outputs go to ``build/final_checks/`` (``FINAL_WORK``). ``SIGNOFF_STEPS``
+narrows the list, as in ``make signoff-checks SIGNOFF_STEPS=slvt-share``. The
+scan step takes about 17 minutes, most of it in Verilator.
+``make final-xcheck-broken`` runs ``xcheck-broken`` on the final netlist.
+
+SLVT share
+^^^^^^^^^^
+
+``slvt_share.tcl`` counts the placed standard cells by the suffix of their
+master (``_L``, ``_SL`` or ``_R``). Cells of LEF class CORE SPACER, CORE
+WELLTAP, antenna or endcap and cells without a signal pin (taps, fill and
+decaps) are left out, and so are the macros. A master of no known threshold
+and a standard cell that is not placed fail the check.
+
+``make slvt-share-test`` swaps every other LVT cell of the database to its
+SLVT master in a copy and passes only when the check then fails with
+``FAIL: SLVT share ... exceeds 35%``.
+
+Two-minimum loop report
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The report covers the D pins of ``loop_state[7:0]`` and ``index[3:0]`` in
+every lane of both processors, 768 endpoints. On the final layout it reads
+the extracted SPEF before the SDC, with propagated clocks, so that the port
+budgets follow the built tree. A missing SPEF fails the run, and so does a
+SPEF that leaves more than 5% of the nets' drivers without parasitics, as one
+of another database would. About 1% are unloaded nets (dummy clock loads,
+unused SRAM pins), which never carry parasitics. Placement estimates are used
+only by ``make two-min-report`` on ``3_place.odb``.
+
+OpenSTA gives a path end no property that names the exceptions on its path,
+so the script finds them from the paths. The four exception commands
+(``set_false_path``, ``set_multicycle_path``, ``set_max_delay``,
+``set_min_delay``) are recorded while the SDC is read and are not applied at
+first. For each exception, ``find_timing_paths -unconstrained`` with the
+exception's own ``-from``, ``-through`` and ``-to`` lists gives the endpoints
+that it would cover, and a loop endpoint among them fails. Rise and fall
+qualifiers are ignored, which can only widen the search. The endpoints are
+then timed at SS without the exceptions, the exceptions are applied, and the
+endpoints are timed again. Each slack must be the same within 0.01 ps, and no
+endpoint may be timed by a path delay. The slacks go to
+``two_min_slack.txt``.
+
+``make two-min-exception-test`` reads ``tests/cases/two_min_exceptions.sdc``,
+which adds a multicycle path onto ``index[2]`` of lane 7 of processor 1 and
+a false path from ``m[2]_reg`` of lane 3 of processor 0, a source of that
+lane's loop. It passes only when both exceptions are reported and the slack
+of the first endpoint is reported as changed. Two more runs must fail, one
+with a missing SPEF and one with a copy of the SPEF cut off after its first
+net.

@@ -51,6 +51,31 @@ from = ["u_reg_block.status_hold[*]_reg"]
 to = ["u_reg_block.status_fabric[*]_reg"]
 reason = "the holding registers load only while request and acknowledge are both low, and the fabric takes them once its synchronized request is high"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]"]
+reason = "every register is a word, so the byte offset is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "htrans[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the only writable field is the rotation count in CTRL bits 2 to 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst[*]", "ahb_hprot[*]"]
+reason = "every beat of a burst is taken alike, and protection does not change the response"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[16]", "ahb_hrdata[17]", "ahb_hrdata[19]", "ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[23]", "ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "above bit 15 only ID has a value, and 0x4C445043 has these bits at zero"
+
 # The specification gives the scan ports a budget in the shift mode only. In the functional mode
 # the chain outputs are driven by functional flops and take the status budget.
 [[timing.port]]

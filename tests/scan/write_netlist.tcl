@@ -1,6 +1,17 @@
 read_db $::env(SCAN_ODB)
 set block [ord::get_db_block]
-write_verilog $::env(SCAN_NETLIST)
+
+# Taps, fill and decaps are left out, as in the flow's final netlist. A routed database holds
+# far more of them than there are logic cells.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(CORE_SPACER|CORE_WELLTAP|CORE_ANTENNACELL|ENDCAP.*)$} [$master getType]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::env(SCAN_NETLIST)
 
 # Repair put buffers and inverters on the chain nets, so a stage is found through the
 # buffer tree below a net, and inverters count towards the polarity.

@@ -5,9 +5,9 @@ import sys
 netlist, output, instance = sys.argv[1:4]
 text = open(netlist).read()
 
-# Yosys prints escaped names with a trailing space
+# Yosys and OpenROAD print escaped names with a trailing space. The final netlist has scan flops.
 name = re.escape("\\" + instance + " " if re.search(r"[^\w]", instance) else instance)
-match = re.search(r"^\s+DFF\w+ " + name + r"\s*\((.*?)\);", text, re.S | re.M)
+match = re.search(r"^\s+(?:DFF|SDF)\w+ " + name + r"\s*\((.*?)\);", text, re.S | re.M)
 if not match:
     sys.exit(f"FAIL: flop {instance} not found in {netlist}")
 cell = match.group(0)

@@ -1,5 +1,5 @@
 XCHECK_WORK := $(CURDIR)/build/xcheck
-XCHECK_NETLIST := $(FLOW_RESULTS)/1_2_yosys.v
+XCHECK_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
 XCHECK_BROKEN_FLOP ?= u_packer/dout_valid_reg
 
 .PHONY: xcheck xcheck-broken

@@ -68,6 +68,8 @@ typical only, so every timing and IR figure is an estimate.
 | `make ci` | the continuous-integration run: the three above, `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --early` on the placed database and the floorplan and scan check |
 | `make place` | the flow through detailed placement |
 | `make scan-sim`, `make xcheck` | scan shift of the placed netlist in Verilator and the four-state reset run of the synthesized netlist in Icarus (see doc/verification.rst) |
+| `make signoff` | rebuilds the flow to GDS, then runs `make signoff-checks` |
+| `make signoff-checks` | `signoff run --record` and the project's own checks on the final layout: scan shift, four-state reset, SLVT share, two-minimum loop report and floorplan check (see doc/verification.rst) |
 
 The test command is `make ci` (`.ci/run` calls it step by step). It needs the
 machine's `signoff` command, which is the project's sign-off tool, together
