@@ -76,6 +76,11 @@ what = "constant_output"
 names = ["ahb_hrdata[16]", "ahb_hrdata[17]", "ahb_hrdata[19]", "ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[23]", "ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
 reason = "above bit 15 only ID has a value, and 0x4C445043 has these bits at zero"
 
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "every transfer completes without wait states and with an OKAY response"
+
 # The specification gives the scan ports a budget in the shift mode only. In the functional mode
 # the chain outputs are driven by functional flops and take the status budget.
 [[timing.port]]
