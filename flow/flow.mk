@@ -85,3 +85,8 @@ two-min-report: place
 picture: place
 	CHECK_ODB=$(PLACED_ODB) DUMP_FILE=$(FLOW_REPORTS)/placement.txt openroad -no_init -exit flow/scripts/dump_placement.tcl
 	$(PYTHON) flow/scripts/placement_picture.py $(FLOW_REPORTS)/placement.txt doc/images/placement.png
+
+# feed points of the top level's bumps for sign-off's drop analysis, from the floorplan's grid
+power-sources: floorplan
+	CHECK_ODB=$(FLOW_RESULTS)/2_floorplan.odb POWER_TOML=$(CURDIR)/signoff/ldpc_slice.power.toml \
+		openroad -no_init -exit flow/scripts/power_sources.tcl

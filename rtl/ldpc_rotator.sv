@@ -9,12 +9,16 @@ module ldpc_rotator #(
 );
 
   // lane j of the output takes lane j + amount (forward) or j - amount (reverse)
+  // The lanes are selected as words. A bit select at 7 * (24 + amount) is turned
+  // into x by Yosys 0.69 (wreduce, then peepopt), which drops lanes 24 to 27.
   function automatic logic [223:0] rotate(input logic [223:0] data, input logic [4:0] amount);
+    logic [6:0]   lanes [32];
     logic [223:0] result;
-    logic [4:0]   source;
     for (int lane = 0; lane < 32; lane++) begin
-      source = REVERSE ? 5'(lane) - amount : 5'(lane) + amount;
-      result[7*lane +: 7] = data[7*source +: 7];
+      lanes[lane] = data[7*lane +: 7];
+    end
+    for (int lane = 0; lane < 32; lane++) begin
+      result[7*lane +: 7] = lanes[REVERSE ? 5'(lane) - amount : 5'(lane) + amount];
     end
     return result;
   endfunction

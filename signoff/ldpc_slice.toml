@@ -1,4 +1,4 @@
-include = "signoff/ldpc_slice.limits.toml"
+include = ["signoff/ldpc_slice.limits.toml", "signoff/ldpc_slice.power.toml"]
 design = "design.json"
 patience = 4
 
