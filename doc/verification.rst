@@ -358,7 +358,7 @@ reach, for the reasons below.
        two areas queued. Codeword n + 2 writes the area of n, and its last
        rotation does not start until n has left the queue, so at most one
        area is queued when it completes.
-   * - 15
+   * - 14
      - Write enable of check store 0 stuck at 1
      - Not observable. Every read then also writes the stale contents of the
        write data register into the word that it reads. The macro reads
