@@ -392,6 +392,13 @@ flow variant of the database, as in ``make scan-sim FLOW_VARIANT=rtl``. A
 missing database, netlist, model or log line fails the run. ``make signoff``
 runs both on the final layout (see Sign-off below).
 
+The functional testbench itself runs on the netlists in sign-off's gatesim
+check, on the synthesized and the final netlist. On the netlist of commit
+c526011 every run failed, because Yosys had dropped lanes 24 to 27 of the
+forward rotator (``runs/09_rotator_synthesis.rst``). The rotator now selects
+lane words, and all 24 items of the check pass on the synthesized and the
+floorplan netlists of the frozen RTL.
+
 Scan shift
 ^^^^^^^^^^
 

@@ -48,12 +48,14 @@ The rotator now selects whole lane words from an array instead of a bit slice at
 ``7 * source``, which Yosys maps without the faulty fold:
 
 ==========================================  ========  ==========  ======  ==================
-Netlist                                     cells     area um2    flops   gate-level runs
+Netlist                                     cells     area (1)    flops   gate-level runs
 ==========================================  ========  ==========  ======  ==================
 c526011, bit slice                          122,619   32,169.7    28,531  12 of 12 fail
 rotator selecting lane words                124,274   32,338.6    28,601  12 of 12 pass
 synthesis without ``peepopt`` (not used)    135,789   33,514.5    28,600  12 of 12 pass
 ==========================================  ========  ==========  ======  ==================
+
+(1) Yosys's chip area in um2, the ten macros (14,955 um2) included.
 
 The gate-level runs in this table are a Verilator simulation of the netlist with the kit's cell
 models, outside sign-off, from seed 1 and from all ones (and seed 2 for the run without

@@ -12,9 +12,18 @@ Record                      Stage reached          WNS (ps)  TNS (ps)   Hold (ps
 05_first_global_route       global route (trial)   (1)       (1)        -          0                -      -
 06_ci_flow_and_placement    detailed placement     -0.8      -0.8       -14.0 (FF) 8.05% of tiles   -      20,125
                                                                                    (placer)
+07_clock_tree               clock tree             -21.0     -33.3      +0.3       -                -      +1.4% hold buffers
+08_global_route_overflow    global route (stopped) -         -          -          20,849 at        -      -
+                                                                                   iteration 15
+09_rotator_synthesis        gate-level runs        -         -          -          -                -      17,384 (synthesis)
+10_rtl_freeze               freeze, gate level     -         -          -          -                -      17,384 (synthesis)
+11_frozen_rtl_flow          placement, tree        -54.3     -432.3     -14.4 (FF) -                -      20,153
+                            (tree unfinished)
 ==========================  =====================  ========  =========  =========  ===============  =====  ===================
 
 (1) Not meaningful: the port budgets were not re-read after the stock clock tree step.
 
-WNS, TNS and hold are at SS (setup) and FF (hold) with ideal clocks before the tree. No run has
-reached detailed routing, so there is no DRC count.
+WNS, TNS and hold are at SS (setup) and FF (hold), with ideal clocks before the tree and
+propagated clocks with placement parasitics after it. Runs 07 and 08 used the RTL of c526011,
+whose netlist lost four rotator lanes in synthesis (runs/09). No run has reached detailed routing,
+so there is no DRC count.

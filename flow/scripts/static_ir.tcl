@@ -28,34 +28,22 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM power: [format %.1f [expr {$sram_total * 1e3}]] mW"
 
-# Bumps of the top level, modelled as 16 um pads on a 50 um pitch for each rail. The VSS bumps sit
-# half a pitch off the VDD bumps in both directions. The pad footprint lets every M9 strap under a
-# pad take current, not a single point.
+# The pad footprint lets every M9 strap under a pad take current, not a single point.
+source [file join [file dirname [info script]] bumps.tcl]
 set supply $::env(TC_VOLTAGE)
-set bump_pitch 50.0
-set pad_size 16.0
-set die [$block getDieArea]
-set die_width [ord::dbu_to_microns [$die xMax]]
-set die_height [ord::dbu_to_microns [$die yMax]]
-set centre_x [expr {$die_width / 2}]
-set centre_y [expr {$die_height / 2}]
 file mkdir $::env(IR_DIR)
 
 set limit_pct 2.0
 set failed 0
 set summary [open $::env(IR_DIR)/summary.txt w]
-foreach {net voltage offset} [list VDD $supply 0.0 VSS 0.0 [expr {$bump_pitch / 2}]] {
+foreach {net voltage} [list VDD $supply VSS 0.0] {
   set sources $::env(IR_DIR)/$net.bumps
   set stream [open $sources w]
   set count 0
-  set start_x [expr {$centre_x + $offset - ceil(($centre_x + $offset) / $bump_pitch) * $bump_pitch}]
-  set start_y [expr {$centre_y + $offset - ceil(($centre_y + $offset) / $bump_pitch) * $bump_pitch}]
-  for {set x $start_x} {$x <= $die_width} {set x [expr {$x + $bump_pitch}]} {
-    for {set y $start_y} {$y <= $die_height} {set y [expr {$y + $bump_pitch}]} {
-      if {$x < 0 || $y < 0} continue
-      puts $stream [format "%.3f,%.3f,%.1f,%.3f" $x $y $pad_size $voltage]
-      incr count
-    }
+  foreach site [bump_sites $block $net] {
+    lassign $site x y
+    puts $stream [format "%.3f,%.3f,%.1f,%.3f" $x $y $pad_size $voltage]
+    incr count
   }
   close $stream
 

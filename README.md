@@ -10,14 +10,18 @@ on an asynchronous fabric clock holds the configuration and status.
 
 ![placement](doc/images/placement.png)
 
-The design is **not signed off**. It is synthesized and placed at full size on
-its own floorplan, and a trial global route closes with no overflow. The
-project's own clock tree, detailed routing and the full sign-off run have not
-been done yet (see Open items).
+The design is **not signed off**. The RTL is frozen at commit 3e4cd53 on a
+278.1 x 278.1 um outline (46% utilization at the floorplan), after the
+sign-off gate-level runs showed that Yosys had dropped four rotator lanes of
+the earlier netlist (runs/09_rotator_synthesis.rst). The frozen RTL passes the
+gate-level runs, and its flow has reached the project's clock tree stage. No
+run has reached detailed routing, and the full sign-off run has not been made
+(see Open items).
 
-The picture shows the placed registers coloured by unit (processor 0 red,
-processor 1 orange, crossbar blue, scheduler green, packer purple, ring writer
-cyan, register block yellow) and the ten SRAMs in grey.
+The picture shows the placed registers of the frozen RTL (runs/11) coloured by
+unit (processor 0 red, processor 1 orange, crossbar blue, scheduler green,
+packer purple, ring writer cyan, register block yellow) and the ten SRAMs in
+grey.
 
 ## Targets and results
 
@@ -26,24 +30,24 @@ cyan, register block yellow) and the ten SRAMs in grey.
 | Codeword interval at R = 5 | at most 3,800 / P = 1,900 cycles | 1,862 cycles, P = 2 | `+test=workload` |
 | Freeze cycles per codeword | plan about 36 | 62 | `+test=workload` |
 | Testbench runs | all pass | 12 of 12, bit-exact against the model | `signoff run --only lock,design,bench` |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass; 28 of 30 and 17 of 20 | `signoff run --only coverage,mutants` |
-| Core clock | 950 ps at SS | placed WNS -0.8 ps, TNS -0.8 ps (ideal clocks, estimated wires) | runs/06_ci_flow_and_placement.rst |
-| Placed cells | about 50,000 | 126,353 | runs/06_ci_flow_and_placement.rst |
-| Utilization at floorplan | 46% | 45.8% | runs/01_first_synthesis.rst |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass; 28 of 30 and 17 of 20 | `signoff run --only coverage,mutants` on 3e4cd53 |
+| Gate-level runs | all pass | 24 of 24 on the synthesized and floorplan netlists of 3e4cd53 | runs/10_rtl_freeze.rst |
+| RTL against netlist | proved or simulated equal | fails: 1,638 registers unmatched, 141 netlist registers without an RTL name | runs/11_frozen_rtl_flow.rst |
+| Core clock | 950 ps at SS | placed WNS -54.3 ps, TNS -432.3 ps (ideal clocks); -21.0 ps after the tree of the earlier netlist | runs/11, runs/07 |
+| Placed cells | about 50,000 | 126,033, and about 141,000 after the tree with 7,144 hold buffers (earlier netlist) | runs/11, runs/07 |
+| Utilization at floorplan | 46% | 46% | runs/10_rtl_freeze.rst |
 | Outline | aspect at most 1.25 | 278.1 x 278.1 um | flow/config.mk |
-| SLVT share | at most 35% | 9.6% placed | runs/06_ci_flow_and_placement.rst |
-| Static IR per rail | 2% | VDD 2.62%, VSS 2.38% at placement (vectorless estimate) | runs/06_ci_flow_and_placement.rst |
-| Two-minimum loop endpoints | positive setup slack at SS, no exceptions | 768 endpoints, worst +96.7 ps (placed, ideal clocks) | `make two-min-report` on runs/02_first_placement.rst |
-| Routing | no overflow | global route 0 overflow (trial with the stock tree) | runs/05_first_global_route.rst |
-| Early sign-off | PARTIAL with every judged item passing | placement, constrained, exceptions, sdc pass | `make ci-early` |
-| Scan chains | every chain shifts | 8 chains of 4,055, 4,056 and 144 flops shift on the placed netlist | `make scan-sim FLOW_VARIANT=rtl` |
-| Sign-off | SIGNOFF PASS | not run beyond function and early checks | |
+| SLVT share | at most 35% | 10.3% placed | runs/11_frozen_rtl_flow.rst |
+| Static IR per rail | 2% | VDD 2.62%, VSS 2.38% at placement (vectorless estimate, earlier netlist) | runs/06_ci_flow_and_placement.rst |
+| Two-minimum loop endpoints | positive setup slack at SS, no exceptions | 768 endpoints, worst +96.7 ps (placed, earlier netlist) | runs/02_first_placement.rst |
+| Routing | no overflow | global route after the tree overflowed (20,849 at iteration 15, earlier netlist); rerun pending | runs/08_global_route_overflow.rst |
+| Early sign-off | PARTIAL with every judged item passing | placement, constrained, exceptions, sdc pass on 3e4cd53 | `make ci-early` |
+| Scan chains | every chain shifts | 8 chains shift on the tree netlist of the earlier netlist, reordered by clock net | `make final-scan-sim` on 4_cts.odb |
+| Sign-off | SIGNOFF PASS | not run beyond function, gate-level, logic and early checks | |
 
-Figures come from the runs named. Every run used the RTL of the commit that
-adds this README, which is unchanged since the RTL first passed the testbench.
-The picture and the two-minimum figure come from ``02_first_placement``, the
-other placement figures from ``06_ci_flow_and_placement``. The SRAM views are
-typical only, so every timing and IR figure is an estimate.
+Figures come from the runs named. The earlier netlist is that of commit
+c526011, whose RTL differs from the frozen RTL only in the rotator. The SRAM
+views are typical only, so every timing and IR figure is an estimate.
 
 ## Layout of the repository
 
@@ -66,7 +70,8 @@ typical only, so every timing and IR figure is an estimate.
 | `make test` | builds the testbench with Verilator and runs its twelve runs |
 | `make ci-flow` | synthesis, floorplan and global placement, with the flow's constraint, macro and supply checks |
 | `make ci` | the continuous-integration run: the three above, `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --early` on the placed database and the floorplan and scan check |
-| `make place` | the flow through detailed placement |
+| `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow through detailed placement, the project's clock tree stage, global route, detailed route and the final database and GDS |
+| `make power-sources` | writes `signoff/ldpc_slice.power.toml`, the bump feed points for sign-off's drop analysis, from the floorplan |
 | `make scan-sim`, `make xcheck` | scan shift of the placed netlist in Verilator and the four-state reset run of the synthesized netlist in Icarus (see doc/verification.rst) |
 | `make signoff` | rebuilds the flow to GDS, then runs `make signoff-checks` |
 | `make signoff-checks` | `signoff run --record` and the project's own checks on the final layout: scan shift, four-state reset, SLVT share, two-minimum loop report and floorplan check (see doc/verification.rst) |
@@ -78,4 +83,16 @@ Python 3 with NumPy. `build/` is a link to a folder under `/var/cache`.
 
 ## Open items
 
-Open items with their figures are listed in `signoff/pending`.
+Open items with their figures are listed in `signoff/pending`. The main ones:
+
+- The flow of the frozen RTL has not reached global route. Setup after its
+  tree was still 115 ps short when the last run was stopped (runs/11).
+- The first global route after the tree overflowed beside the right bank
+  column (runs/08). The placement density was lowered for the rerun, which
+  has not been routed yet.
+- No detailed route, GDS or full sign-off run, so `runs/signoff.csv` is not
+  recorded.
+- `signoff run --only rtl` fails on merged and unnamed registers while the
+  gate-level runs pass (runs/11).
+- The cell count is about 2.5 times the planned 50,000, and static IR at
+  placement is 2.62% against 2% (vectorless).
