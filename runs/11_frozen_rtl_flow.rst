@@ -39,16 +39,70 @@ loss of 54 ps cannot be given to either one from this run alone.
 constrained, sdc), and ``check_floorplan.py`` passed on ``3_place.odb``. The gate-level check of
 ``10_rtl_freeze.rst`` ran on this synthesis.
 
-The tree stage found 885 setup endpoints after the tree (worst -301.9 ps before repair, hold worst
--148.7 ps). Setup repair was still at -115.4 ps after 2,736 iterations when this record was
-written, against -21.0 ps for the placement of c526011 in ``07_clock_tree.rst``, with the same
-lane paths (``new_magnitude`` and ``new_sign`` of ``u_proc_1``) at the top.
+Static IR on this placement (``static_ir.tcl``, vectorless, the plan's bump model) now meets the
+limit on both rails, where the placement of c526011 peaked at one XOR cluster::
+
+   VDD: 25 bumps, worst drop 7.06 mV, 1.01% of 0.70 V, limit 2.0%: pass
+   VSS: 36 bumps, worst drop 9.40 mV, 1.34% of 0.70 V, limit 2.0%: pass
+
+The tree stage took 51.5 minutes. It found 885 setup endpoints after the tree (worst -301.9 ps
+before repair, hold worst -148.7 ps), and repair reported::
+
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 4315 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 14199 hold buffers.
+   worst slack max -110.3
+   worst slack min 4.8
+   tns max -5415.7
+
+==================================  ==================  ==================
+After the tree, SS                  c526011 (runs/07)   3e4cd53
+==================================  ==================  ==================
+setup WNS                           -21.0 ps            -110.3 ps
+setup TNS                           -33.3 ps            -5,415.7 ps
+hold endpoints to repair            3,080               4,315
+hold buffers                        7,144               14,199
+==================================  ==================  ==================
+
+Of the 171 failing setup endpoints, 119 are ``new_sign`` and ``new_magnitude`` of the lanes of
+``u_proc_1``. The worst path (``cts_paths`` session, placement parasitics) starts at a Q buffer
+read pointer without a clock gate and ends at a lane register behind a gate clone::
+
+   631.4 ^ u_proc_1/u_q_buffer/pointer[12]_reg/CLK (SDFHx1_ASAP7_75t_L)
+  1299.8 ^ place15237/Y (BUFx10_ASAP7_75t_SL)          39.6 fF
+  1411.0 ^ u_proc_1/g_lane[5].u_lane/new_sign_reg/D     slew 336.8 ps, wire 111.2 ps
+  1373.9 ^ u_proc_1/g_lane[5].u_lane/new_sign_reg/CLK   (capture, 423.9 ps after the edge)
+  -110.3   slack (VIOLATED)
+
+Two causes add up. The launch register's clock arrives 207 ps after the capture register's: the
+ungated registers hang on the register tree, which the tree builder delayed by seven delay
+buffers in series at its root (``delaybuf_213`` to ``delaybuf_219``, about 21 ps each) to meet
+the gate tree, and its upper levels carry 54 to 68 fF. And the last net of the path runs 111 ps
+of wire to the lane register, with 337 ps of slew and 58 ps of setup time. Timing is not near
+enough to start detailed routing.
+
+A trial session on ``4_cts.odb`` removed the seven delay buffers (``remove_buffers``) and read the
+slack again with placement parasitics:
+
+==========================  ===================  ===================
+SS and FF                   as built             delay chain removed
+==========================  ===================  ===================
+setup WNS                   -110.3 ps            -100.3 ps
+setup TNS                   -5,415.7 ps          -2,313.0 ps
+setup violators             159 (repair)         108
+worst hold                  +4.8 ps              -100.8 ps
+hold violators              0                    1,252
+==========================  ===================  ===================
+
+The register tree is then early against the gated registers that it feeds, so the chain moves
+the skew from setup to hold rather than removing it. Balancing the two trees needs the gated
+and ungated registers' arrivals measured at both corners and the delay set from them, which is
+the next change to the tree stage.
 
 Not checked
 -----------
 
-The tree database of this run was not finished when the session ended, so there is no hold
-buffer count, no global route and no detailed route for the frozen RTL. ``signoff run --only rtl``
+No global route with repair and no detailed route were run for the frozen RTL. ``signoff run --only rtl``
 on its floorplan netlist still fails (1,638 of 28,462 registers with a next state that differs,
 four ``ahb_hrdata`` outputs, ten inputs of ``u_check_ram_1``). In the netlist of c526011, read
 for the same failure, those ``ahb_hrdata`` bits are buffered copies of bit 18 and the check store

@@ -17,8 +17,8 @@ Record                      Stage reached          WNS (ps)  TNS (ps)   Hold (ps
                                                                                    iteration 15
 09_rotator_synthesis        gate-level runs        -         -          -          -                -      17,384 (synthesis)
 10_rtl_freeze               freeze, gate level     -         -          -          -                -      17,384 (synthesis)
-11_frozen_rtl_flow          placement, tree        -54.3     -432.3     -14.4 (FF) -                -      20,153
-                            (tree unfinished)
+11_frozen_rtl_flow          detailed placement     -54.3     -432.3     -14.4 (FF) -                -      20,153
+                            clock tree             -110.3    -5,415.7   +4.8       -                -      14,199 hold buffers
 ==========================  =====================  ========  =========  =========  ===============  =====  ===================
 
 (1) Not meaningful: the port budgets were not re-read after the stock clock tree step.

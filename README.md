@@ -33,12 +33,12 @@ grey.
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass; 28 of 30 and 17 of 20 | `signoff run --only coverage,mutants` on 3e4cd53 |
 | Gate-level runs | all pass | 24 of 24 on the synthesized and floorplan netlists of 3e4cd53 | runs/10_rtl_freeze.rst |
 | RTL against netlist | proved or simulated equal | fails: 1,638 registers unmatched, 141 netlist registers without an RTL name | runs/11_frozen_rtl_flow.rst |
-| Core clock | 950 ps at SS | placed WNS -54.3 ps, TNS -432.3 ps (ideal clocks); -21.0 ps after the tree of the earlier netlist | runs/11, runs/07 |
-| Placed cells | about 50,000 | 126,033, and about 141,000 after the tree with 7,144 hold buffers (earlier netlist) | runs/11, runs/07 |
+| Core clock | 950 ps at SS | placed WNS -54.3 ps (ideal clocks); after the tree WNS -110.3 ps, TNS -5,415.7 ps | runs/11_frozen_rtl_flow.rst |
+| Placed cells | about 50,000 | 126,033 placed, and 14,199 hold buffers more after the tree | runs/11_frozen_rtl_flow.rst |
 | Utilization at floorplan | 46% | 46% | runs/10_rtl_freeze.rst |
 | Outline | aspect at most 1.25 | 278.1 x 278.1 um | flow/config.mk |
 | SLVT share | at most 35% | 10.3% placed | runs/11_frozen_rtl_flow.rst |
-| Static IR per rail | 2% | VDD 2.62%, VSS 2.38% at placement (vectorless estimate, earlier netlist) | runs/06_ci_flow_and_placement.rst |
+| Static IR per rail | 2% | VDD 1.01%, VSS 1.34% at placement (vectorless estimate) | runs/11_frozen_rtl_flow.rst |
 | Two-minimum loop endpoints | positive setup slack at SS, no exceptions | 768 endpoints, worst +96.7 ps (placed, earlier netlist) | runs/02_first_placement.rst |
 | Routing | no overflow | global route after the tree overflowed (20,849 at iteration 15, earlier netlist); rerun pending | runs/08_global_route_overflow.rst |
 | Early sign-off | PARTIAL with every judged item passing | placement, constrained, exceptions, sdc pass on 3e4cd53 | `make ci-early` |
@@ -85,8 +85,9 @@ Python 3 with NumPy. `build/` is a link to a folder under `/var/cache`.
 
 Open items with their figures are listed in `signoff/pending`. The main ones:
 
-- The flow of the frozen RTL has not reached global route. Setup after its
-  tree was still 115 ps short when the last run was stopped (runs/11).
+- Setup after the tree of the frozen RTL misses by 110 ps at SS, in the
+  lane paths of processor 1, with 14,199 hold buffers (runs/11). Detailed
+  routing waits for timing.
 - The first global route after the tree overflowed beside the right bank
   column (runs/08). The placement density was lowered for the rerun, which
   has not been routed yet.
@@ -94,5 +95,5 @@ Open items with their figures are listed in `signoff/pending`. The main ones:
   recorded.
 - `signoff run --only rtl` fails on merged and unnamed registers while the
   gate-level runs pass (runs/11).
-- The cell count is about 2.5 times the planned 50,000, and static IR at
-  placement is 2.62% against 2% (vectorless).
+- The cell count is about 2.5 times the planned 50,000. Static IR meets 2%
+  at placement only as a vectorless estimate.
