@@ -46,7 +46,8 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supplies.tcl
-# Global routing overflowed beside the pin face of the right bank column at 0.62 (runs/08).
+# Lowered from 0.62 after global routing overflowed at the right bank column (runs/08). It did not
+# cure the overflow (runs/11).
 export PLACE_DENSITY = 0.56
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -99,11 +99,38 @@ the skew from setup to hold rather than removing it. Balancing the two trees nee
 and ungated registers' arrivals measured at both corners and the delay set from them, which is
 the next change to the tree stage.
 
+Global route check
+------------------
+
+To judge the density change for routability alone, a copy of ``4_cts.odb`` was globally routed
+in a scratch variant with ``SKIP_INCREMENTAL_REPAIR = 1`` (eight threads). Pin access took about
+20 minutes, and the first congestion report was worse than that of ``08_global_route_overflow``:
+
+==============================  ================  ================
+``congestion-5.rpt``            gcells over       total overflow
+==============================  ================  ================
+c526011, density 0.62 (08)      4,180             24,622
+3e4cd53, density 0.56           1,475             40,468
+==============================  ================  ================
+
+The run was stopped at iteration 5. The overflow now gathers over and beside the right bank
+column: 11,086 in the 20 um bin at (220, 40) and 8,075 at (220, 60), both vertical, across the
+east end of ``u_post_ram_5`` (x 197 to 230 um) and the channel from it to the check stores, and
+7,102 at (180, 200). In those two bins the overflowed gcells carry mostly clock nets (789 of
+1,061 net entries), most of them below the clock gates and their clones, which the platform routes
+on M4 to M7 only. Processor 0 now lies on both sides of the south end of that column
+(``doc/images/placement.png``). The clone groups are cut by sink location with no bound on their
+extent, so a group can take registers from both sides of a macro; how many do was not measured.
+
+The lower density therefore did not cure the overflow. The next run needs the clone groups kept
+to one side of a macro (a bound on each group's extent), and the processors kept off the bank
+columns.
+
 Not checked
 -----------
 
-No global route with repair and no detailed route were run for the frozen RTL. ``signoff run --only rtl``
-on its floorplan netlist still fails (1,638 of 28,462 registers with a next state that differs,
+No global route with repair and no detailed route were run for the frozen RTL.
+``signoff run --only rtl`` on its floorplan netlist still fails (1,638 of 28,462 registers with a next state that differs,
 four ``ahb_hrdata`` outputs, ten inputs of ``u_check_ram_1``). In the netlist of c526011, read
 for the same failure, those ``ahb_hrdata`` bits are buffered copies of bit 18 and the check store
 inputs are the nets of store 0, which synthesis merged as equal. 141

@@ -19,6 +19,8 @@ Record                      Stage reached          WNS (ps)  TNS (ps)   Hold (ps
 10_rtl_freeze               freeze, gate level     -         -          -          -                -      17,384 (synthesis)
 11_frozen_rtl_flow          detailed placement     -54.3     -432.3     -14.4 (FF) -                -      20,153
                             clock tree             -110.3    -5,415.7   +4.8       -                -      14,199 hold buffers
+                            global route (check,   -         -          -          40,468 at        -      -
+                            stopped)                                               iteration 5
 ==========================  =====================  ========  =========  =========  ===============  =====  ===================
 
 (1) Not meaningful: the port budgets were not re-read after the stock clock tree step.

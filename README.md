@@ -40,7 +40,7 @@ grey.
 | SLVT share | at most 35% | 10.3% placed | runs/11_frozen_rtl_flow.rst |
 | Static IR per rail | 2% | VDD 1.01%, VSS 1.34% at placement (vectorless estimate) | runs/11_frozen_rtl_flow.rst |
 | Two-minimum loop endpoints | positive setup slack at SS, no exceptions | 768 endpoints, worst +96.7 ps (placed, earlier netlist) | runs/02_first_placement.rst |
-| Routing | no overflow | global route after the tree overflowed (20,849 at iteration 15, earlier netlist); rerun pending | runs/08_global_route_overflow.rst |
+| Routing | no overflow | global route after the tree overflows: 20,849 at iteration 15 (earlier netlist, density 0.62), 40,468 at iteration 5 (frozen RTL, density 0.56) | runs/08, runs/11 |
 | Early sign-off | PARTIAL with every judged item passing | placement, constrained, exceptions, sdc pass on 3e4cd53 | `make ci-early` |
 | Scan chains | every chain shifts | 8 chains shift on the tree netlist of the earlier netlist, reordered by clock net | `make final-scan-sim` on 4_cts.odb |
 | Sign-off | SIGNOFF PASS | not run beyond function, gate-level, logic and early checks | |
@@ -88,9 +88,10 @@ Open items with their figures are listed in `signoff/pending`. The main ones:
 - Setup after the tree of the frozen RTL misses by 110 ps at SS, in the
   lane paths of processor 1, with 14,199 hold buffers (runs/11). Detailed
   routing waits for timing.
-- The first global route after the tree overflowed beside the right bank
-  column (runs/08). The placement density was lowered for the rerun, which
-  has not been routed yet.
+- Global route after the tree overflows at the right bank column, worse at
+  the lower density of the frozen RTL's run, with clock nets of the gate
+  clones over the macro (runs/08, runs/11). The floorplan and the clone
+  groups need rework before detailed routing.
 - No detailed route, GDS or full sign-off run, so `runs/signoff.csv` is not
   recorded.
 - `signoff run --only rtl` fails on merged and unnamed registers while the
