@@ -99,6 +99,11 @@ the skew from setup to hold rather than removing it. Balancing the two trees nee
 and ungated registers' arrivals measured at both corners and the delay set from them, which is
 the next change to the tree stage.
 
+``signoff run --only structure,crossings,equiv``, with ``4_cts.odb`` in place of the final
+database, passed all three: equiv proves the netlist after the tree (gate clones, reordered chains,
+memory clock buffers and hold buffers) equal to the synthesized one with scan held off, and
+structure and crossings pass with the entries of ``signoff/ldpc_slice.toml``.
+
 Global route check
 ------------------
 
