@@ -32,6 +32,7 @@ grey.
 | Testbench runs | all pass | 12 of 12, bit-exact against the model | `signoff run --only lock,design,bench` |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass; 28 of 30 and 17 of 20 | `signoff run --only coverage,mutants` on 3e4cd53 |
 | Gate-level runs | all pass | 24 of 24 on the synthesized and floorplan netlists of 3e4cd53 | runs/10_rtl_freeze.rst |
+| Netlist after the tree | equal to synthesis, clean structure and crossings | equiv, structure and crossings pass on 4_cts.odb of 3e4cd53 | runs/11_frozen_rtl_flow.rst |
 | RTL against netlist | proved or simulated equal | fails: 1,638 registers unmatched, 141 netlist registers without an RTL name | runs/11_frozen_rtl_flow.rst |
 | Core clock | 950 ps at SS | placed WNS -54.3 ps (ideal clocks); after the tree WNS -110.3 ps, TNS -5,415.7 ps | runs/11_frozen_rtl_flow.rst |
 | Placed cells | about 50,000 | 126,033 placed, and 14,199 hold buffers more after the tree | runs/11_frozen_rtl_flow.rst |
