@@ -38,7 +38,8 @@ foreach inst [$block getInsts] {
 
 # Each memory gets a clock buffer of its own, fed from the first net up its nearest leaf's branch
 # that arrives at least sram_lead ahead of the leaf, so that the memory is clocked ahead of its
-# registers. That meets its 50 ps input hold without delay cells, and gives the read paths the lead.
+# registers. That covers most of its 50 ps input hold without delay cells, and gives the read paths
+# the lead.
 set sram_lead 150
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
