@@ -11,21 +11,45 @@ proc location {iterm} {
   return [list $x $y]
 }
 
-# sinks in columns, then rows within a column, so each group is compact
-proc clusters {sinks count size} {
-  set columns [expr {int(ceil(sqrt($count)))}]
-  set by_x [lsort -integer -index 1 [lmap sink $sinks {list $sink {*}[location $sink]}]]
-  set per_column [expr {int(ceil(double([llength $by_x]) / $columns))}]
-  set groups {}
-  for {set start 0} {$start < [llength $by_x]} {incr start $per_column} {
-    set column [lsort -integer -index 2 [lrange $by_x $start [expr {$start + $per_column - 1}]]]
-    set rows [expr {int(ceil(double([llength $column]) / $size))}]
-    set per_row [expr {int(ceil(double([llength $column]) / $rows))}]
-    for {set row 0} {$row < [llength $column]} {incr row $per_row} {
-      lappend groups [lmap entry [lrange $column $row [expr {$row + $per_row - 1}]] {lindex $entry 0}]
-    }
+# Groups are cut in two at the median of their longer side until each has at most cluster_size
+# registers, spans at most max_extent (half perimeter) and overlaps no macro, so that no leaf
+# net is routed across a memory.
+set ::max_extent [expr {40 * [$block getDbUnitsPerMicron]}]
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
-  return $groups
+}
+
+proc over_macro {x0 y0 x1 y1} {
+  foreach box $::macro_boxes {
+    lassign $box mx0 my0 mx1 my1
+    if {$x0 < $mx1 && $x1 > $mx0 && $y0 < $my1 && $y1 > $my0} { return 1 }
+  }
+  return 0
+}
+
+proc bisect {entries size} {
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  set count [llength $entries]
+  if {$count <= 1 || ($count <= $size && $x1 - $x0 + $y1 - $y0 <= $::max_extent && ![over_macro $x0 $y0 $x1 $y1])} {
+    return [list [lmap entry $entries {lindex $entry 0}]]
+  }
+  set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $entries]
+  set half [expr {$count / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] [bisect [lrange $sorted $half end] $size]]
+}
+
+proc clusters {sinks size} {
+  return [bisect [lmap sink $sinks {list $sink {*}[location $sink]}] $size]
 }
 
 foreach gate [$block getInsts] {
@@ -38,10 +62,9 @@ foreach gate [$block getInsts] {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} { lappend sinks $iterm }
   }
-  set count [expr {int(ceil(double([llength $sinks]) / $cluster_size))}]
-  if {$count < 2} continue
-
-  set groups [clusters $sinks $count $cluster_size]
+  if {![llength $sinks]} continue
+  set groups [clusters $sinks $cluster_size]
+  if {[llength $groups] < 2} continue
   foreach group [lrange $groups 1 end] {
     incr gates_added
     set name "[$gate getName]_clone$gates_added"
@@ -76,7 +99,7 @@ foreach gate [$block getInsts] {
   set kept [llength [lindex $groups 0]]
   $gate setLocation [expr {$sum_x / $kept}] [expr {$sum_y / $kept}]
 }
-puts "clock gates: $gates_before, clones added: $gates_added, at most $cluster_size registers each"
+puts "clock gates: $gates_before, clones added: $gates_added, at most $cluster_size registers and [expr {$::max_extent / [$block getDbUnitsPerMicron]}] um each"
 global_connect
 detailed_placement
 

@@ -91,6 +91,60 @@ source $::env(LDPC_FLOW_DIR)/scripts/scan_reorder.tcl
 global_connect
 detailed_placement
 
+# The tree builder delays the ungated register tree by a chain of delay buffers at its root to
+# meet the gated branches, and overshoots. The chain is cut back until the mean clock arrival of
+# the ungated registers meets that of the gated ones. This comes last, since the memory clock
+# buffers load the register tree's upper nets.
+proc tree_of {net} {
+  set delays {}
+  while {[llength [$net getBTerms]] == 0} {
+    set inst [driver_inst $net]
+    if {$inst eq ""} { return [list none {}] }
+    if {[string match ICG* [[$inst getMaster] getName]]} { return [list gated {}] }
+    if {[string match delaybuf* [$inst getName]]} { set delays [linsert $delays 0 $inst] }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list free $delays]
+}
+
+proc register_arrivals {} {
+  set trees {}
+  set sums {free 0.0 gated 0.0}
+  set counts {free 0 gated 0}
+  set chain {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    set key [$net getName]
+    if {![dict exists $trees $key]} { dict set trees $key [tree_of $net] }
+    lassign [dict get $trees $key] kind delays
+    if {$kind eq "none"} continue
+    if {$kind eq "free" && [llength $delays] > [llength $chain]} { set chain $delays }
+    dict set sums $kind [expr {[dict get $sums $kind] + [arrival $inst CLK]}]
+    dict incr counts $kind
+  }
+  foreach kind {free gated} {
+    set mean($kind) [expr {[dict get $sums $kind] / max(1, [dict get $counts $kind])}]
+  }
+  puts [format "register clock arrival: %d ungated, mean %.1f ps; %d gated, mean %.1f ps" \
+    [dict get $counts free] $mean(free) [dict get $counts gated] $mean(gated)]
+  return [list [expr {$mean(free) - $mean(gated)}] $chain]
+}
+
+estimate_parasitics -placement
+lassign [register_arrivals] difference chain
+set removed 0
+while {[llength $chain]} {
+  set step [expr {([arrival [lindex $chain end] Y] - [arrival [lindex $chain 0] A]) / [llength $chain]}]
+  if {$difference < $step / 2} break
+  remove_buffers [[lindex $chain 0] getName]
+  incr removed
+  estimate_parasitics -placement
+  lassign [register_arrivals] difference chain
+}
+puts "root chain: $removed delay buffers removed, [llength $chain] left"
+
+
 # port budgets from the built tree
 estimate_parasitics -placement
 set ::clock_tree_built 1
