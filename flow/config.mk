@@ -64,3 +64,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -bu
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_pre.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
+# Timing repair at global route took 45 minutes for setup and then fixed about 18 of 1,914 hold
+# endpoints a minute (runs/13). It is skipped, and only the design rules are repaired.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_post.tcl
+# Late router iterations rarely clear what is left at this size, so they are capped to bound the
+# run time.
+export DETAILED_ROUTE_END_ITERATION = 30
