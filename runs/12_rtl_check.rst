@@ -117,7 +117,7 @@ the first load.
 Lockstep simulation
 -------------------
 
-``build/rtlcheck/lockstep`` runs the testbench on the RTL with the base netlist driven from the
+A lockstep harness runs the testbench on the RTL with the base netlist driven from the
 same inputs (Verilator, cells from the Liberty functions, testbench SRAM and clock gate models).
 The four registers that the base check reported as different were compared at every core clock
 edge from 64 cycles after reset.

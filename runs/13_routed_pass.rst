@@ -1,15 +1,17 @@
-Bounded clock gate clones and the routed pass
-=============================================
+Bounded clock gate clones, global route and the first detailed route
+=====================================================================
 
 Command
 -------
 
 ::
 
-   make cts grt route final
+   make cts grt route
 
 on the placement of ``11_frozen_rtl_flow.rst`` (frozen RTL, density 0.56), with the tree stage of
-commit 72e0613. Eight threads.
+commit 72e0613 and the global route settings of ee3ce48. Eight threads unless noted. The stages
+ran in the flow variants ``v2`` (tree, global route with repair) and ``v2s`` (global route
+without repair, detailed route).
 
 Diagnosis
 ---------
@@ -55,6 +57,12 @@ The tree stage logged::
    worst slack min 4.4
    tns max -808.8
 
+The ungated mean in these lines also counted the 144 registers of ``fabric_clk`` (about 152 ps),
+so it read 18 ps low, and the ungated core registers of this run still arrive 13.5 ps after the
+gated ones on average. After this run the count was limited to registers on the ``core_clk``
+tree. On the trial tree the corrected step removes four buffers instead of three (2,750 ungated
+registers, 529.2 against 532.9 ps).
+
 Clock arrivals at SS after repair (``cts_analyze`` session, placement parasitics):
 
 ==========================  ======  ========  ========  ========  ========
@@ -77,6 +85,11 @@ hold buffers                        14,199              9,066
 The worst path after the tree is still the one of ``11_frozen_rtl_flow.rst``: a Q buffer read
 pointer of processor 1 (ungated, clock at 583.3 ps) to ``g_lane[5].u_lane/new_sign_reg`` (gated,
 clock at 421.1 ps), with 111.2 ps of wire on its last net.
+
+``signoff run --only structure,crossings,equiv`` with this run's ``4_cts.odb`` in place of the
+final database passed all three (structure 80 s, equiv 158 s, crossings 179 s): the netlist with
+the 3,455 clones, the trimmed delay chain and the 9,066 hold buffers is proved equal to the
+synthesized one with scan held off.
 
 Global route check
 ------------------
@@ -149,3 +162,65 @@ run time                    -                   2 minutes           over 55 minu
 ==========================  ==================  ==================  ==================
 
 The detailed route starts from the design rule repair.
+
+Detailed route
+--------------
+
+The first detailed route ran with twelve threads. Pin access took 12 minutes. Iteration 0 had
+reached 10% after 7 minutes, and 16 nets had failed maze routing, every one at a pin of the left
+bank column (``u_post_ram_0`` to ``u_post_ram_2``, east edge at x = 81.04 um)::
+
+   Failed to find a path between pin u_post_ram_2\/u_macro/rd_out[11] and source aps:
+   ( 615 510 5 ) (Idx) / ( 83790 41360 ) (coords)
+   extBBox (xDim, yDim, zDim) = (924, 1160, 10)
+   [ERROR DRT-0255] Maze Route cannot find path of net u_post_ram_2\/rd[11] in worker of routeBox ( 79800 39900 ) ( 83790 43890 ).
+
+Each failure widened its search box to most of the die, and the router's memory rose from 22 GB
+at 10% to 40 GB 18 minutes later, at about 0.8 GB a minute, with 47 GB in the machine. The run
+was stopped before it ran out of memory, still short of 20% of iteration 0.
+
+The pins of the six banks lie on M4 at the macro edge, 24 nm high, and no bank pin is centred
+on an M4 track (track centres at 12 nm modulo 48 nm; the pin centres of ``u_post_ram_0`` to
+``u_post_ram_5`` fall at 42, 36 and 30 nm). The right column has the same offsets and reported
+no failure, so the offset alone does not explain the left column. Its pins are the macro's east
+edge after the MY mirror, and the M5 track that crosses them lies 4 nm inside the edge, against
+6 nm on the right column; whether the via enclosure there meets the macro's M4 obstruction was
+not checked. The fix belongs in the floorplan (bank positions snapped so that the pins sit on
+the M4 tracks, or the left column unmirrored), which restarts the flow from the floorplan.
+
+A second detailed route of the same global route with eight threads was stopped during pin
+access, since it would meet the same pins.
+
+Floorplan change
+----------------
+
+``floorplan.tcl`` now moves each memory by whole rows, at most eight, until the centre of its
+first M4 signal pin lies on an M4 track. With rows of 270 nm and tracks every 48 nm, the macros
+land on multiples of 2.16 um. On a floorplan of the same synthesis (flow variant ``fp2``) every
+bank, check store and ring memory has its pins at 0 nm modulo 48 nm from the pin's lower edge,
+that is on a track, where eight of the ten were off it before:
+
+==================  =============  =============
+Macro               y before (um)  y after (um)
+==================  =============  =============
+``u_post_ram_0, 3`` 190.35         190.08
+``u_post_ram_1, 4`` 115.56         116.64
+``u_post_ram_2, 5`` 40.77          41.04
+``u_check_ram_1``   45.09          45.36
+``u_llr_ram_1``     45.09          45.36
+==================  =============  =============
+
+``u_check_ram_0`` and ``u_llr_ram_0`` were on the tracks already and did not move. The x
+positions are unchanged. On the global placement of that floorplan ``make ci-flow``, ``make
+ci-early`` (placement, exceptions, constrained, sdc pass) and the floorplan check with its
+failing-input test pass.
+
+Not checked
+-----------
+
+No detailed route finished, so there is no DRC count, no GDS, no final database and no sign-off
+run beyond structure, crossings and equiv on the tree netlist. The floorplan change has been run
+through global placement only (flow variant ``fp2``); whether it clears the router's failures at
+the left bank column is open until the flow reaches detailed routing again. Timing at global
+route was read with global route parasitics in sessions of their own; hold at FF after a routed
+extraction is unknown. The corrected balance step has been tried on a trial tree only.

@@ -21,11 +21,18 @@ Record                      Stage reached          WNS (ps)  TNS (ps)   Hold (ps
                             clock tree             -110.3    -5,415.7   +4.8       -                -      14,199 hold buffers
                             global route (check,   -         -          -          40,468 at        -      -
                             stopped)                                               iteration 5
+12_rtl_check                rtl check (trial       -         -          -          -                -      32,297 (synthesis)
+                            synthesis)
+13_routed_pass              clock tree             -71.6     -808.8     +4.4       -                -      9,066 hold buffers
+                            global route           -209.5    -15,268.4  -91.0      0                -      450 buffers
+                            detailed route         -         -          -          -                -      -
+                            (stopped)
 ==========================  =====================  ========  =========  =========  ===============  =====  ===================
 
 (1) Not meaningful: the port budgets were not re-read after the stock clock tree step.
 
 WNS, TNS and hold are at SS (setup) and FF (hold), with ideal clocks before the tree and
 propagated clocks with placement parasitics after it. Runs 07 and 08 used the RTL of c526011,
-whose netlist lost four rotator lanes in synthesis (runs/09). No run has reached detailed routing,
-so there is no DRC count.
+whose netlist lost four rotator lanes in synthesis (runs/09). The global route figures of run 13
+use global route parasitics after the design rule repair and no timing repair. No detailed route
+has finished, so there is no DRC count.

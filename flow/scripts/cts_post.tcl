@@ -93,8 +93,8 @@ detailed_placement
 
 # The tree builder delays the ungated register tree by a chain of delay buffers at its root to
 # meet the gated branches, and overshoots. The chain is cut back until the mean clock arrival of
-# the ungated registers meets that of the gated ones. This comes last, since the memory clock
-# buffers load the register tree's upper nets.
+# the ungated core registers meets that of the gated ones. This comes last, since the memory
+# clock buffers load the register tree's upper nets.
 proc tree_of {net} {
   set delays {}
   while {[llength [$net getBTerms]] == 0} {
@@ -104,6 +104,7 @@ proc tree_of {net} {
     if {[string match delaybuf* [$inst getName]]} { set delays [linsert $delays 0 $inst] }
     set net [[$inst findITerm A] getNet]
   }
+  if {[[lindex [$net getBTerms] 0] getName] ne "core_clk"} { return [list none {}] }
   return [list free $delays]
 }
 

@@ -30,14 +30,50 @@ proc find_macros {master pattern} {
 
 # Macros land on the site and row grid of the core, so the rows beside them end cleanly. One that
 # reaches the east edge is set flush with it instead.
+# The memory pins are 24 nm high on M4, so each macro also moves by whole rows until its pins are
+# centred on M4 tracks. Off the tracks the detailed router could not reach the left bank column.
+set m4_grid [$block findTrackGrid [$tech findLayer M4]]
+lassign [$m4_grid getGridY] m4_first m4_second
+set m4_pitch [expr {$m4_second - $m4_first}]
+
+proc pin_centre_offset {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M4"} {
+          return [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+  }
+  return ""
+}
+
 proc place_on_grid {inst x y orient} {
-  upvar #0 core_left core_left core_right core_right core_bottom core_bottom site_width site_width row_height row_height
+  upvar #0 core_left core_left core_right core_right core_bottom core_bottom site_width site_width row_height row_height \
+    m4_first m4_first m4_pitch m4_pitch
   set x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
   set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
   if {$x + $width > $core_right - $site_width} {
     set x [expr {$core_right - $width}]
   }
   set y [expr {$core_bottom + round(($y - $core_bottom) / $row_height) * $row_height}]
+  set pin_offset [pin_centre_offset [$inst getMaster]]
+  if {$pin_offset ne ""} {
+    set rows_moved ""
+    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+      set centre [expr {[ord::microns_to_dbu [expr {$y + $step * $row_height}]] + $pin_offset}]
+      if {($centre - $m4_first) % $m4_pitch == 0} {
+        set rows_moved $step
+        break
+      }
+    }
+    if {$rows_moved eq ""} {
+      utl::error FLW 903 "no row within eight puts the pins of [$inst getName] on the M4 tracks"
+    }
+    set y [expr {$y + $rows_moved * $row_height}]
+  }
   $inst setOrient $orient
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus FIRM

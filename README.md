@@ -14,9 +14,11 @@ The design is **not signed off**. The RTL is frozen at commit 3e4cd53 on a
 278.1 x 278.1 um outline (46% utilization at the floorplan), after the
 sign-off gate-level runs showed that Yosys had dropped four rotator lanes of
 the earlier netlist (runs/09_rotator_synthesis.rst). The frozen RTL passes the
-gate-level runs, and its flow has reached the project's clock tree stage. No
-run has reached detailed routing, and the full sign-off run has not been made
-(see Open items).
+gate-level runs. Its flow routes globally with no overflow after the project's
+clock tree stage (runs/13_routed_pass.rst), but detailed routing has not
+finished: the router failed at the pins of the left bank column, whose pins sat
+off the M4 tracks, and the floorplan now snaps every memory onto them. The
+full sign-off run has not been made (see Open items).
 
 The picture shows the placed registers of the frozen RTL (runs/11) coloured by
 unit (processor 0 red, processor 1 orange, crossbar blue, scheduler green,
@@ -32,22 +34,25 @@ grey.
 | Testbench runs | all pass | 12 of 12, bit-exact against the model | `signoff run --only lock,design,bench` |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass; 28 of 30 and 17 of 20 | `signoff run --only coverage,mutants` on 3e4cd53 |
 | Gate-level runs | all pass | 24 of 24 on the synthesized and floorplan netlists of 3e4cd53 | runs/10_rtl_freeze.rst |
-| Netlist after the tree | equal to synthesis, clean structure and crossings | equiv, structure and crossings pass on 4_cts.odb of 3e4cd53 | runs/11_frozen_rtl_flow.rst |
-| RTL against netlist | proved or simulated equal | fails: 1,638 registers unmatched, 141 netlist registers without an RTL name | runs/11_frozen_rtl_flow.rst |
-| Core clock | 950 ps at SS | placed WNS -54.3 ps (ideal clocks); after the tree WNS -110.3 ps, TNS -5,415.7 ps | runs/11_frozen_rtl_flow.rst |
-| Placed cells | about 50,000 | 126,033 placed, and 14,199 hold buffers more after the tree | runs/11_frozen_rtl_flow.rst |
+| Netlist after the tree | equal to synthesis, clean structure and crossings | equiv, structure and crossings pass on 4_cts.odb of 3e4cd53 with bounded clone groups | runs/13_routed_pass.rst |
+| RTL against netlist | proved or simulated equal | fails: 1,638 registers unmatched after register merges in synthesis; no difference in a lockstep run of three tests; a trial synthesis that keeps every register leaves 6 | runs/12_rtl_check.rst |
+| Core clock | 950 ps at SS | after the tree WNS -71.6 ps, TNS -808.8 ps (placement parasitics); at global route WNS -209.5 ps, TNS -15,268.4 ps, hold -91.0 ps at FF, without timing repair | runs/13_routed_pass.rst |
+| Placed cells | about 50,000 | 126,033 placed; after the tree 3,455 gate clones and 9,066 hold buffers more | runs/11, runs/13 |
 | Utilization at floorplan | 46% | 46% | runs/10_rtl_freeze.rst |
 | Outline | aspect at most 1.25 | 278.1 x 278.1 um | flow/config.mk |
 | SLVT share | at most 35% | 10.3% placed | runs/11_frozen_rtl_flow.rst |
 | Static IR per rail | 2% | VDD 1.01%, VSS 1.34% at placement (vectorless estimate) | runs/11_frozen_rtl_flow.rst |
 | Two-minimum loop endpoints | positive setup slack at SS, no exceptions | 768 endpoints, worst +96.7 ps (placed, earlier netlist) | runs/02_first_placement.rst |
-| Routing | no overflow | global route after the tree overflows: 20,849 at iteration 15 (earlier netlist, density 0.62), 40,468 at iteration 5 (frozen RTL, density 0.56) | runs/08, runs/11 |
+| Routing | no overflow, clean detailed route | global route: 0 overflow after 20 extra iterations; detailed route stopped in iteration 0 (16 nets unroutable at the left bank column, memory rising past 40 GB) | runs/13_routed_pass.rst |
 | Early sign-off | PARTIAL with every judged item passing | placement, constrained, exceptions, sdc pass on 3e4cd53 | `make ci-early` |
 | Scan chains | every chain shifts | 8 chains shift on the tree netlist of the earlier netlist, reordered by clock net | `make final-scan-sim` on 4_cts.odb |
 | Sign-off | SIGNOFF PASS | not run beyond function, gate-level, logic and early checks | |
 
-Figures come from the runs named. The earlier netlist is that of commit
-c526011, whose RTL differs from the frozen RTL only in the rotator. The SRAM
+Figures come from the runs named. Those of runs/13 come from commits 72e0613
+(tree) and ee3ce48 (global route), on the placement of runs/11; the floorplan
+change that followed has been run through global placement only. The earlier
+netlist is that of commit c526011, whose RTL differs from the frozen RTL only
+in the rotator. The SRAM
 views are typical only, so every timing and IR figure is an estimate.
 
 ## Layout of the repository
@@ -86,16 +91,19 @@ Python 3 with NumPy. `build/` is a link to a folder under `/var/cache`.
 
 Open items with their figures are listed in `signoff/pending`. The main ones:
 
-- Setup after the tree of the frozen RTL misses by 110 ps at SS, in the
-  lane paths of processor 1, with 14,199 hold buffers (runs/11). Detailed
-  routing waits for timing.
-- Global route after the tree overflows at the right bank column, worse at
-  the lower density of the frozen RTL's run, with clock nets of the gate
-  clones over the macro (runs/08, runs/11). The floorplan and the clone
-  groups need rework before detailed routing.
-- No detailed route, GDS or full sign-off run, so `runs/signoff.csv` is not
-  recorded.
-- `signoff run --only rtl` fails on merged and unnamed registers while the
-  gate-level runs pass (runs/11).
+- Detailed routing has not finished. The first attempt failed to reach 16
+  pins of the left bank column, whose pins lay off the M4 tracks, and its
+  memory rose past 40 GB (runs/13). The floorplan now places every memory with
+  its pins on the M4 tracks; the flow has to run again from the floorplan.
+  No GDS, final database or full sign-off run exists, so `runs/signoff.csv` is
+  not recorded.
+- Timing: setup after the tree misses by 71.6 ps with placement parasitics,
+  and by 209.5 ps at global route, where timing repair is skipped because it
+  took over an hour (runs/13). Hold at global route misses by 91.0 ps at FF.
+  The worst paths start at ungated Q buffer pointers and lane start
+  registers of processor 1 and end at gated lane registers.
+- `signoff run --only rtl` fails on registers that Yosys merged; the
+  synthesis change that fixes most of it waits for the next full rebuild
+  (runs/12).
 - The cell count is about 2.5 times the planned 50,000. Static IR meets 2%
   at placement only as a vectorless estimate.
