@@ -220,7 +220,8 @@ Not checked
 
 No detailed route finished, so there is no DRC count, no GDS, no final database and no sign-off
 run beyond structure, crossings and equiv on the tree netlist. The floorplan change has been run
-through global placement only (flow variant ``fp2``); whether it clears the router's failures at
-the left bank column is open until the flow reaches detailed routing again. Timing at global
+through detailed placement only (flow variant ``fp2``); its tree stage was stopped at the start.
+Whether it clears the router's failures at the left bank column is open until the flow reaches
+detailed routing again. Timing at global
 route was read with global route parasitics in sessions of their own; hold at FF after a routed
 extraction is unknown. The corrected balance step has been tried on a trial tree only.

@@ -50,7 +50,7 @@ grey.
 
 Figures come from the runs named. Those of runs/13 come from commits 72e0613
 (tree) and ee3ce48 (global route), on the placement of runs/11; the floorplan
-change that followed has been run through global placement only. The earlier
+change that followed has been run through detailed placement only. The earlier
 netlist is that of commit c526011, whose RTL differs from the frozen RTL only
 in the rotator. The SRAM
 views are typical only, so every timing and IR figure is an estimate.
