@@ -20,7 +20,7 @@ ci:
 
 # on the global placement that ci-flow leaves
 ci-early:
-	signoff run signoff/ldpc_slice.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb -j 8
+	signoff run signoff/ldpc_slice.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb -j 8 -D variant=$(FLOW_VARIANT)
 
 ci-check-floorplan:
 	CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb MOVED_ODB=$(FLOW_WORK)/moved_pin.odb openroad -no_init -exit flow/scripts/move_pin.tcl

@@ -21,7 +21,7 @@ CHECK_FLOORPLAN = openroad -python -exit flow/scripts/check_floorplan.py --floor
 # scripts that need the flow's libraries and corners run inside ORFS
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(strip $(1)) RUN_LOG_NAME_STEM=$(strip $(2))
 
-.PHONY: synth floorplan place cts grt route final ci-flow early check-floorplan check-floorplan-test ir flow-clean
+.PHONY: synth floorplan place cts grt route final ci-flow early check-floorplan check-floorplan-test ir flow-clean layout-picture
 
 synth:
 	@test -n "$(FLOW_VERILOG)" || { echo "design.json lists no files"; exit 1; }
@@ -85,6 +85,11 @@ two-min-report: place
 picture: place
 	CHECK_ODB=$(PLACED_ODB) DUMP_FILE=$(FLOW_REPORTS)/placement.txt openroad -no_init -exit flow/scripts/dump_placement.tcl
 	$(PYTHON) flow/scripts/placement_picture.py $(FLOW_REPORTS)/placement.txt doc/images/placement.png
+
+# routed layout from the GDS in the platform's layer colours
+layout-picture:
+	$(or $(PYTHON_EXE),python3) flow/scripts/layout_picture.py --gds $(FLOW_RESULTS)/6_final.gds \
+		--layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --out doc/images/layout.png
 
 # feed points of the top level's bumps for sign-off's drop analysis, from the floorplan's grid
 power-sources: floorplan

@@ -2,10 +2,13 @@ include = ["signoff/ldpc_slice.limits.toml", "signoff/ldpc_slice.power.toml"]
 design = "design.json"
 patience = 4
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/ldpc_slice/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/ldpc_slice/base/6_final.odb"
-gds = "build/flow/results/asap7/ldpc_slice/base/6_final.gds"
+synth = "build/flow/results/asap7/ldpc_slice/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/ldpc_slice/$variant/6_final.odb"
+gds = "build/flow/results/asap7/ldpc_slice/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

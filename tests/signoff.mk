@@ -33,7 +33,7 @@ signoff-checks:
 
 # SIGNOFF OPEN exits 0 and SIGNOFF FAIL 1
 signoff-run:
-	signoff run signoff/ldpc_slice.toml --record -j 8
+	signoff run signoff/ldpc_slice.toml --record -j 8 -D variant=$(FLOW_VARIANT)
 
 final-scan-sim:
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(FINAL_ODB) SCAN_WORK=$(FINAL_WORK)/scan
