@@ -27,12 +27,20 @@ Record                      Stage reached          WNS (ps)  TNS (ps)   Hold (ps
                             global route           -209.5    -15,268.4  -91.0      0                -      450 buffers
                             detailed route         -         -          -          -                -      -
                             (stopped)
+14_first_gds                clock tree             -15.7     -39.4      +3.9       -                -      8,702 hold buffers
+                            global route           -179.2    -15,503.9  -43.9      0                -      72 buffers
+                            global route (hold     -420.0    -29,829.0  -8.1       -                -      6,497 hold buffers
+                            pass, taken out)
+                            detailed route         -         -          -          -                -      -
+                            (stopped, memory)
 ==========================  =====================  ========  =========  =========  ===============  =====  ===================
 
 (1) Not meaningful: the port budgets were not re-read after the stock clock tree step.
 
 WNS, TNS and hold are at SS (setup) and FF (hold), with ideal clocks before the tree and
-propagated clocks with placement parasitics after it. Runs 07 and 08 used the RTL of c526011,
-whose netlist lost four rotator lanes in synthesis (runs/09). The global route figures of run 13
-use global route parasitics after the design rule repair and no timing repair. No detailed route
-has finished, so there is no DRC count.
+propagated clocks with placement parasitics after it. From run 13 on, the flow loads both corners
+in one session, and hold is the worse of the two (SS in the hold paths read on the global route of
+run 13). Runs 07 and 08 used the RTL of c526011, whose netlist lost four rotator lanes in
+synthesis (runs/09). The global route figures of runs 13 and 14 use global route parasitics after
+the hook named in each record, with no timing repair. No detailed route has finished, so there is
+no DRC count.

@@ -14,11 +14,12 @@ The design is **not signed off**. The RTL is frozen at commit 3e4cd53 on a
 278.1 x 278.1 um outline (46% utilization at the floorplan), after the
 sign-off gate-level runs showed that Yosys had dropped four rotator lanes of
 the earlier netlist (runs/09_rotator_synthesis.rst). The frozen RTL passes the
-gate-level runs. Its flow routes globally with no overflow after the project's
-clock tree stage (runs/13_routed_pass.rst), but detailed routing has not
-finished: the router failed at the pins of the left bank column, whose pins sat
-off the M4 tracks, and the floorplan now snaps every memory onto them. The
-full sign-off run has not been made (see Open items).
+gate-level runs. With the memories placed so that their pins sit on the M4
+tracks, its flow routes globally with no overflow after the project's clock
+tree stage (runs/14_first_gds.rst), but no detailed route has finished: the
+router's memory passed 39 GB early in its first iteration, on a machine of
+47 GB, and the run was stopped. There is no GDS, and the full sign-off run
+has not been made (see Open items).
 
 The picture shows the placed registers of the frozen RTL (runs/11) coloured by
 unit (processor 0 red, processor 1 orange, crossbar blue, scheduler green,
@@ -36,23 +37,23 @@ grey.
 | Gate-level runs | all pass | 24 of 24 on the synthesized and floorplan netlists of 3e4cd53 | runs/10_rtl_freeze.rst |
 | Netlist after the tree | equal to synthesis, clean structure and crossings | equiv, structure and crossings pass on 4_cts.odb of 3e4cd53 with bounded clone groups | runs/13_routed_pass.rst |
 | RTL against netlist | proved or simulated equal | fails: 1,638 registers unmatched after register merges in synthesis; no difference in a lockstep run of three tests; a trial synthesis that keeps every register leaves 6 | runs/12_rtl_check.rst |
-| Core clock | 950 ps at SS | after the tree WNS -71.6 ps, TNS -808.8 ps (placement parasitics); at global route WNS -209.5 ps, TNS -15,268.4 ps, hold -91.0 ps at FF, without timing repair | runs/13_routed_pass.rst |
-| Placed cells | about 50,000 | 126,033 placed; after the tree 3,455 gate clones and 9,066 hold buffers more | runs/11, runs/13 |
+| Core clock | 950 ps at SS | after the tree WNS -15.7 ps, TNS -39.4 ps (placement parasitics); at global route WNS -179.2 ps, TNS -15,503.9 ps, hold -43.9 ps, with design rule repair only | runs/14_first_gds.rst |
+| Placed cells | about 50,000 | 126,033 placed; after the tree 3,351 gate clones and 8,702 hold buffers more | runs/11, runs/14 |
 | Utilization at floorplan | 46% | 46% | runs/10_rtl_freeze.rst |
 | Outline | aspect at most 1.25 | 278.1 x 278.1 um | flow/config.mk |
 | SLVT share | at most 35% | 10.3% placed | runs/11_frozen_rtl_flow.rst |
 | Static IR per rail | 2% | VDD 1.01%, VSS 1.34% at placement (vectorless estimate) | runs/11_frozen_rtl_flow.rst |
 | Two-minimum loop endpoints | positive setup slack at SS, no exceptions | 768 endpoints, worst +96.7 ps (placed, earlier netlist) | runs/02_first_placement.rst |
-| Routing | no overflow, clean detailed route | global route: 0 overflow after 20 extra iterations; detailed route stopped in iteration 0 (16 nets unroutable at the left bank column, memory rising past 40 GB) | runs/13_routed_pass.rst |
+| Routing | no overflow, clean detailed route | global route: 0 overflow after 10 extra iterations, 2,535,242 um; detailed route stopped in iteration 0 at 39 GB of memory, with no pin access failure | runs/14_first_gds.rst |
 | Early sign-off | PARTIAL with every judged item passing | placement, constrained, exceptions, sdc pass on 3e4cd53 | `make ci-early` |
 | Scan chains | every chain shifts | 8 chains shift on the tree netlist of the earlier netlist, reordered by clock net | `make final-scan-sim` on 4_cts.odb |
 | Sign-off | SIGNOFF PASS | not run beyond function, gate-level, logic and early checks | |
 
-Figures come from the runs named. Those of runs/13 come from commits 72e0613
-(tree) and ee3ce48 (global route), on the placement of runs/11; the floorplan
-change that followed has been run through detailed placement only. The earlier
-netlist is that of commit c526011, whose RTL differs from the frozen RTL only
-in the rotator. The SRAM
+Figures come from the runs named. Those of runs/14 come from commit 642cd64
+(floorplan and tree) and the global route hook of ee3ce48, as restored in
+6f3ffd9, on the synthesis of runs/11; those of runs/13 from 72e0613 and
+ee3ce48 on the earlier floorplan. The earlier netlist is that of commit
+c526011, whose RTL differs from the frozen RTL only in the rotator. The SRAM
 views are typical only, so every timing and IR figure is an estimate.
 
 ## Layout of the repository
@@ -77,10 +78,11 @@ views are typical only, so every timing and IR figure is an estimate.
 | `make ci-flow` | synthesis, floorplan and global placement, with the flow's constraint, macro and supply checks |
 | `make ci` | the continuous-integration run: the three above, `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --early` on the placed database and the floorplan and scan check |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow through detailed placement, the project's clock tree stage, global route, detailed route and the final database and GDS |
+| `make layout-picture` | renders the final GDS in the platform's layer colours to `doc/images/layout.png` |
 | `make power-sources` | writes `signoff/ldpc_slice.power.toml`, the bump feed points for sign-off's drop analysis, from the floorplan |
 | `make scan-sim`, `make xcheck` | scan shift of the placed netlist in Verilator and the four-state reset run of the synthesized netlist in Icarus (see doc/verification.rst) |
 | `make signoff` | rebuilds the flow to GDS, then runs `make signoff-checks` |
-| `make signoff-checks` | `signoff run --record` and the project's own checks on the final layout: scan shift, four-state reset, SLVT share, two-minimum loop report and floorplan check (see doc/verification.rst) |
+| `make signoff-checks` | `signoff run --record` (with `-D variant=` the flow variant) and the project's own checks on the final layout: scan shift, four-state reset, SLVT share, two-minimum loop report and floorplan check (see doc/verification.rst) |
 
 The test command is `make ci` (`.ci/run` calls it step by step). It needs the
 machine's `signoff` command, which is the project's sign-off tool, together
@@ -91,17 +93,19 @@ Python 3 with NumPy. `build/` is a link to a folder under `/var/cache`.
 
 Open items with their figures are listed in `signoff/pending`. The main ones:
 
-- Detailed routing has not finished. The first attempt failed to reach 16
-  pins of the left bank column, whose pins lay off the M4 tracks, and its
-  memory rose past 40 GB (runs/13). The floorplan now places every memory with
-  its pins on the M4 tracks; the flow has to run again from the floorplan.
-  No GDS, final database or full sign-off run exists, so `runs/signoff.csv` is
-  not recorded.
-- Timing: setup after the tree misses by 71.6 ps with placement parasitics,
-  and by 209.5 ps at global route, where timing repair is skipped because it
-  took over an hour (runs/13). Hold at global route misses by 91.0 ps at FF.
-  The worst paths start at ungated Q buffer pointers and lane start
-  registers of processor 1 and end at gated lane registers.
+- Detailed routing has not finished. On the track-aligned floorplan pin
+  access passes, but the router's memory rose from 18 GB at 10% of its first
+  iteration to 39 GB twelve minutes later with twelve threads, on a machine of
+  47 GB, and the run was stopped (runs/14). No GDS, final database or full
+  sign-off run exists, so `runs/signoff.csv` is not recorded, and there is no
+  routed layout picture.
+- Timing: setup after the tree misses by 15.7 ps with placement parasitics,
+  and by 179.2 ps at global route, where timing repair is skipped because it
+  took over an hour (runs/13). Hold at global route misses by 43.9 ps. Of the
+  286 failing endpoints at global route, 195 are clock gate clone enables, 155
+  of them driven from `u_scheduler/advance_reg` across the die (runs/14).
+  A hold pass at global route took 48 minutes of incremental routing and cost
+  240 ps of setup, and was taken out.
 - `signoff run --only rtl` fails on registers that Yosys merged; the
   synthesis change that fixes most of it waits for the next full rebuild
   (runs/12).
