@@ -27,12 +27,16 @@ Record                      Stage reached          WNS (ps)  TNS (ps)   Hold (ps
                             global route           -209.5    -15,268.4  -91.0      0                -      450 buffers
                             detailed route         -         -          -          -                -      -
                             (stopped)
-14_first_gds                clock tree             -15.7     -39.4      +3.9       -                -      8,702 hold buffers
+14_route_memory             clock tree             -15.7     -39.4      +3.9       -                -      8,702 hold buffers
                             global route           -179.2    -15,503.9  -43.9      0                -      72 buffers
                             global route (hold     -420.0    -29,829.0  -8.1       -                -      6,497 hold buffers
                             pass, taken out)
                             detailed route         -         -          -          -                -      -
                             (stopped, memory)
+                            clock tree (enable     -22.7     -85.6      +3.9       -                -      8,709 hold buffers
+                            copies)
+                            global route (enable   -73.7     -3,988.5   -91.2      0                -      52 buffers
+                            copies)
 ==========================  =====================  ========  =========  =========  ===============  =====  ===================
 
 (1) Not meaningful: the port budgets were not re-read after the stock clock tree step.

@@ -145,6 +145,14 @@ while {[llength $chain]} {
 }
 puts "root chain: $removed delay buffers removed, [llength $chain] left"
 
+source $::env(LDPC_FLOW_DIR)/scripts/enable_clone.tcl
+clone_enables [dict get $leaves core_clk] 24 60
+global_connect
+detailed_placement
+estimate_parasitics -placement
+repair_design_helper
+detailed_placement
+
 
 # port budgets from the built tree
 estimate_parasitics -placement

@@ -1,5 +1,5 @@
-Track-aligned memories, tree, global route and the first detailed route to GDS
-=============================================================================
+Track-aligned memories, tree, global route and the detailed route's memory
+=========================================================================
 
 Command
 -------
@@ -9,10 +9,12 @@ Command
    make cts grt route final
 
 on the floorplan of commit 642cd64 (memories moved by whole rows until their M4 pins are centred
-on the M4 tracks) and the placement of the frozen RTL. The flow variants are ``fp2`` (tree, and
-a global route with the hold repair of 84b62c6) and ``fp2n`` (the same tree, global route with
-the hook of ee3ce48, detailed route, fill, final database and GDS). Eight threads for the tree,
-seven for the global route of ``fp2n``, twelve for the detailed route.
+on the M4 tracks) and its placement of the frozen RTL. The flow variants are ``fp2`` (tree, and a
+global route with the hold pass of 84b62c6), ``fp2n`` (the same tree, global route with the hook
+of ee3ce48, and the stopped detailed routes) and ``fp2e`` (tree with the enable copies below, and
+global route). Eight threads for the trees and the global routes of ``fp2`` and ``fp2e``, seven
+for that of ``fp2n``, twelve and then four for the detailed route. No stage reached the final
+database or a GDS.
 
 Tree
 ----
@@ -158,8 +160,74 @@ start of routing                6.4 GB
 18 minutes                      39.3 GB
 ==============================  ==================
 
-The machine has 47 GB and no swap, so the run was stopped before it was killed. With the memory
-pins on the tracks and no maze failure, the growth does not come from the left bank column's
-pins, as runs/13 supposed. The sign-off tool's closing notes (``signoff help closing``, section
-"asap7, at 20,000 cells and more") give 19 GB for a flat block of 59,000 cells; this one has
-153,287 routed nets, so the detailed route may not fit at twelve threads whatever the pins.
+The machine has 47 GB and no swap, so the run was stopped before it was killed. The same
+detailed route was then run with four threads, to see whether the memory is held per thread::
+
+       Completing 10% with 0 violations.
+       elapsed time = 00:15:35, memory = 16746.01 (MB).
+   Elapsed time: 1:31:07[h:]min:sec. CPU time: user 20913.65 sys 198.18 (386%). Peak memory: 34265476KB.
+
+It reached 10% at 16.7 GB, against 18.3 GB with twelve threads, and 34.3 GB about 50 minutes into
+iteration 0, still short of 20%, when it was stopped to leave memory for the run below. The memory
+follows the routed share, not the thread count. With the memory pins on the tracks and no maze
+failure, the growth does not come from the left bank column's pins, as runs/13 supposed. The
+sign-off tool's closing notes (``signoff help closing``, section "asap7, at 20,000 cells and
+more") give 19 GB for a flat block of 59,000 cells; this one has 153,287 routed nets. On this
+machine the detailed route of the present netlist does not fit at twelve or at four threads; the
+cell count (2.5 times the plan) or a router setting that bounds iteration 0 has to change first.
+
+Enable copies
+-------------
+
+``flow/scripts/enable_clone.tcl``, called in the tree stage after the balance step, traces each
+clock gate's enable back through buffers and inverters to a register. A register that reaches
+at least 24 enables that way and sits on an ungated leaf of ``core_clk`` is copied once for each
+60 um bin of its enables. A copy takes the original's D, SI and SE nets and the nearest ungated
+leaf of the register tree, and drives its bin through an inverter where the old path inverted.
+The old buffers that then drive nothing are removed, and design rules are repaired before the
+tree stage's timing repair. Flow variant ``fp2e``, from the placement of ``fp2``::
+
+   enable copies: 15 of 1 registers, 13 buffers removed
+   [INFO RSZ-0032] Inserted 8709 hold buffers.
+   worst slack max -22.7
+   worst slack min 3.9
+   tns max -85.6
+   [INFO GRT-0018] Total wirelength: 2543310 um
+   worst slack max -73.7
+   worst slack min -91.2
+   tns max -3988.5
+
+Only ``u_scheduler/advance_reg`` qualifies. equiv, structure and crossings pass on the tree
+netlist with the copies (``signoff run --only equiv,structure,crossings`` on ``fp2e/4_cts.odb``,
+four threads, 190 s).
+
+==========================  ==================  ==================
+Global route, SS            fp2n                fp2e (copies)
+==========================  ==================  ==================
+setup WNS                   -179.2 ps           -73.7 ps
+setup TNS                   -15,503.9 ps        -3,988.5 ps
+hold WNS                    -43.9 ps            -91.2 ps
+overflow                    0 (10 iterations)   0 (10 iterations)
+wire length                 2,535,242 um        2,543,310 um
+tree stage setup WNS        -15.7 ps            -22.7 ps
+==========================  ==================  ==================
+
+At global route 161 endpoints fail setup. The largest groups start at ``u_xbar/back_bank[*]_reg``
+(50 lane registers), ``u_proc_1/copy_4_reg`` (29) and the Q buffer pointers; 51 are still clock
+gate enables, 14 of them from the copies of ``advance_reg``. Hold fails at 902 endpoints, most of
+them scan inputs and lane registers of the processors. The worst is a write data input of
+``u_post_ram_3`` at BC::
+
+    50.8  262.9 ^ clkbuf_2_3_0_core_clk_regs/Y (BUFx16f_ASAP7_75t_L)
+  147.8  410.7 ^ clkbuf_sram_u_post_ram_3_u_macro/Y (BUFx12f_ASAP7_75t_L)
+    4.1  414.8 ^ u_post_ram_3/u_macro/clk (fakeram7_64x256)
+   50.0  464.5   library hold time
+  -91.2  slack (VIOLATED)
+
+The memory's own clock buffer stands by the macro and is fed from an upper net of the register
+tree, chosen in the tree stage for a 150 ps lead. With the global route that feed takes 148 ps at
+BC, so the memory is clocked late and its 50 ps input hold fails. The tree stage judged the feed
+with the clock wires at M5's resistance and placement estimates; the length and layers of its
+global route were not read.
+
+The enable copies are kept in the flow: they take setup TNS at global route to a quarter.

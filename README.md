@@ -16,7 +16,7 @@ sign-off gate-level runs showed that Yosys had dropped four rotator lanes of
 the earlier netlist (runs/09_rotator_synthesis.rst). The frozen RTL passes the
 gate-level runs. With the memories placed so that their pins sit on the M4
 tracks, its flow routes globally with no overflow after the project's clock
-tree stage (runs/14_first_gds.rst), but no detailed route has finished: the
+tree stage (runs/14_route_memory.rst), but no detailed route has finished: the
 router's memory passed 39 GB early in its first iteration, on a machine of
 47 GB, and the run was stopped. There is no GDS, and the full sign-off run
 has not been made (see Open items).
@@ -35,23 +35,24 @@ grey.
 | Testbench runs | all pass | 12 of 12, bit-exact against the model | `signoff run --only lock,design,bench` |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass; 28 of 30 and 17 of 20 | `signoff run --only coverage,mutants` on 3e4cd53 |
 | Gate-level runs | all pass | 24 of 24 on the synthesized and floorplan netlists of 3e4cd53 | runs/10_rtl_freeze.rst |
-| Netlist after the tree | equal to synthesis, clean structure and crossings | equiv, structure and crossings pass on 4_cts.odb of 3e4cd53 with bounded clone groups | runs/13_routed_pass.rst |
+| Netlist after the tree | equal to synthesis, clean structure and crossings | equiv, structure and crossings pass on 4_cts.odb of 3e4cd53 with bounded clone groups and enable copies | runs/14_route_memory.rst |
 | RTL against netlist | proved or simulated equal | fails: 1,638 registers unmatched after register merges in synthesis; no difference in a lockstep run of three tests; a trial synthesis that keeps every register leaves 6 | runs/12_rtl_check.rst |
-| Core clock | 950 ps at SS | after the tree WNS -15.7 ps, TNS -39.4 ps (placement parasitics); at global route WNS -179.2 ps, TNS -15,503.9 ps, hold -43.9 ps, with design rule repair only | runs/14_first_gds.rst |
-| Placed cells | about 50,000 | 126,033 placed; after the tree 3,351 gate clones and 8,702 hold buffers more | runs/11, runs/14 |
+| Core clock | 950 ps at SS | after the tree WNS -22.7 ps, TNS -85.6 ps (placement parasitics); at global route WNS -73.7 ps, TNS -3,988.5 ps, hold -91.2 ps, with design rule repair only | runs/14_route_memory.rst |
+| Placed cells | about 50,000 | 126,033 placed; after the tree 3,351 gate clones, 15 enable register copies and 8,709 hold buffers more | runs/11, runs/14 |
 | Utilization at floorplan | 46% | 46% | runs/10_rtl_freeze.rst |
 | Outline | aspect at most 1.25 | 278.1 x 278.1 um | flow/config.mk |
 | SLVT share | at most 35% | 10.3% placed | runs/11_frozen_rtl_flow.rst |
 | Static IR per rail | 2% | VDD 1.01%, VSS 1.34% at placement (vectorless estimate) | runs/11_frozen_rtl_flow.rst |
 | Two-minimum loop endpoints | positive setup slack at SS, no exceptions | 768 endpoints, worst +96.7 ps (placed, earlier netlist) | runs/02_first_placement.rst |
-| Routing | no overflow, clean detailed route | global route: 0 overflow after 10 extra iterations, 2,535,242 um; detailed route stopped in iteration 0 at 39 GB of memory, with no pin access failure | runs/14_first_gds.rst |
+| Routing | no overflow, clean detailed route | global route: 0 overflow after 10 extra iterations, 2,543,310 um; detailed route stopped in iteration 0 at 39 GB of memory (34 GB with four threads), with no pin access failure | runs/14_route_memory.rst |
 | Early sign-off | PARTIAL with every judged item passing | placement, constrained, exceptions, sdc pass on 3e4cd53 | `make ci-early` |
 | Scan chains | every chain shifts | 8 chains shift on the tree netlist of the earlier netlist, reordered by clock net | `make final-scan-sim` on 4_cts.odb |
 | Sign-off | SIGNOFF PASS | not run beyond function, gate-level, logic and early checks | |
 
-Figures come from the runs named. Those of runs/14 come from commit 642cd64
-(floorplan and tree) and the global route hook of ee3ce48, as restored in
-6f3ffd9, on the synthesis of runs/11; those of runs/13 from 72e0613 and
+Figures come from the runs named. Those of runs/14 come from the floorplan
+of commit 642cd64, the tree stage with enable copies of the commit that
+records them, and the global route hook of ee3ce48 as restored in 6f3ffd9,
+on the synthesis of runs/11; those of runs/13 from 72e0613 and
 ee3ce48 on the earlier floorplan. The earlier netlist is that of commit
 c526011, whose RTL differs from the frozen RTL only in the rotator. The SRAM
 views are typical only, so every timing and IR figure is an estimate.
@@ -99,11 +100,13 @@ Open items with their figures are listed in `signoff/pending`. The main ones:
   47 GB, and the run was stopped (runs/14). No GDS, final database or full
   sign-off run exists, so `runs/signoff.csv` is not recorded, and there is no
   routed layout picture.
-- Timing: setup after the tree misses by 15.7 ps with placement parasitics,
-  and by 179.2 ps at global route, where timing repair is skipped because it
-  took over an hour (runs/13). Hold at global route misses by 43.9 ps. Of the
-  286 failing endpoints at global route, 195 are clock gate clone enables, 155
-  of them driven from `u_scheduler/advance_reg` across the die (runs/14).
+- Timing: setup after the tree misses by 22.7 ps with placement parasitics,
+  and by 73.7 ps at global route (TNS -3,988.5 ps), where timing repair is
+  skipped because it took over an hour (runs/13). Copies of the scheduler's
+  `advance_reg` near the clock gate clones took that from -179.2 ps
+  (runs/14). The remaining setup misses start at `u_xbar/back_bank` and the
+  Q buffer pointers. Hold at global route misses by 91.2 ps, the worst at a
+  memory whose clock feed takes 148 ps; 902 endpoints, mostly scan inputs.
   A hold pass at global route took 48 minutes of incremental routing and cost
   240 ps of setup, and was taken out.
 - `signoff run --only rtl` fails on registers that Yosys merged; the
