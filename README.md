@@ -50,9 +50,9 @@ grey.
 | Sign-off | SIGNOFF PASS | not run beyond function, gate-level, logic and early checks | |
 
 Figures come from the runs named. Those of runs/14 come from the floorplan
-of commit 642cd64, the tree stage with enable copies of the commit that
-records them, and the global route hook of ee3ce48 as restored in 6f3ffd9,
-on the synthesis of runs/11; those of runs/13 from 72e0613 and
+of commit 642cd64, the tree stage with enable copies of 3221cc1 and the
+global route hook of ee3ce48 as restored in 6f3ffd9, on the synthesis of
+runs/11; those of runs/13 from 72e0613 and
 ee3ce48 on the earlier floorplan. The earlier netlist is that of commit
 c526011, whose RTL differs from the frozen RTL only in the rotator. The SRAM
 views are typical only, so every timing and IR figure is an estimate.
