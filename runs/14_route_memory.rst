@@ -1,5 +1,5 @@
 Track-aligned memories, tree, global route and the detailed route's memory
-=========================================================================
+==========================================================================
 
 Command
 -------
@@ -226,8 +226,23 @@ them scan inputs and lane registers of the processors. The worst is a write data
 
 The memory's own clock buffer stands by the macro and is fed from an upper net of the register
 tree, chosen in the tree stage for a 150 ps lead. With the global route that feed takes 148 ps at
-BC, so the memory is clocked late and its 50 ps input hold fails. The tree stage judged the feed
-with the clock wires at M5's resistance and placement estimates; the length and layers of its
-global route were not read.
+BC, so the memory is clocked late and its 50 ps input hold fails. The feeds, read from
+``fp2e/5_1_grt.odb`` (net name, loads, bounding box of its pins):
+
+=========================================  ==============================  =====  ================
+Memory clock buffer                        feed net                        loads  pins span
+=========================================  ==============================  =====  ================
+``u_check_ram_0``, ``u_check_ram_1``       ``clknet_1_1_0_core_clk_regs``  7      173.2 x 145.0 um
+``u_post_ram_2``, ``_4``, ``_5``           ``clknet_1_1_0_core_clk_regs``  7      173.2 x 145.0 um
+``u_post_ram_0``, ``_1``, ``u_llr_ram_1``  ``clknet_1_0_0_core_clk_regs``  5      72.8 x 111.0 um
+``u_llr_ram_0``                            ``clknet_2_1_0_core_clk_regs``  2      63.2 x 90.2 um
+``u_post_ram_3``                           ``clknet_2_3_0_core_clk_regs``  2      19.8 x 141.8 um
+=========================================  ==============================  =====  ================
+
+Each feed is an unbuffered branch of an upper net of the register tree, whose pins span up to
+173 by 145 um, to the buffer beside its memory, and five of them load one net, ``clknet_1_1_0_core_clk_regs``,
+whose driver takes 42 ps and its next stages about 70 ps each at global route (the path read on
+``fp2``). The tree stage judged these wires with placement estimates at M5's resistance. The
+feeds need buffers along their length, or a tap lower in the tree with a shorter lead.
 
 The enable copies are kept in the flow: they take setup TNS at global route to a quarter.
