@@ -19,7 +19,7 @@ Result
 Figure                                  c526011 (runs/06)   3e4cd53
 ======================================  ==================  ==================
 synthesized cells                       122,619             124,274
-synthesized area, macros included     32,169.7 um2        32,338.6 um2
+synthesized area, macros included       32,169.7 um2        32,338.6 um2
 utilization at floorplan                46%                 46%
 placed cells (taps left out)            126,353             126,033
 utilization after placement             -                   46.4%

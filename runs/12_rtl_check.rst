@@ -87,21 +87,21 @@ registers into bit cells with ``simplemap``, sets ``keep`` on them and continues
 Result
 ------
 
-==========================================  ==================  ==================
-Figure                                      base                rtlnames
-==========================================  ==================  ==================
-synthesized cells                           124,274             124,053
-synthesized area, macros included           32,338.6 um2        32,296.8 um2
-flip-flops in ``1_2_yosys.v``               28,601              28,604
-flip-flops without an RTL name              106                 0
-unused cells removed at floorplan           0                   205
-scan flip-flops at floorplan                28,601              28,546
-utilization at floorplan                    42.9%               42.8%
-rtl: registers that differ or are unmatched 1,638 of 28,462     6 of 28,537
-rtl: outputs, macro inputs                  4 and 10 fail       all proved
-rtl: RTL registers without a partner        109                 1 (``pk_word[5]``)
-rtl: netlist registers without a partner    141                 0
-==========================================  ==================  ==================
+===========================================  ==================  ==================
+Figure                                       base                rtlnames
+===========================================  ==================  ==================
+synthesized cells                            124,274             124,053
+synthesized area, macros included            32,338.6 um2        32,296.8 um2
+flip-flops in ``1_2_yosys.v``                28,601              28,604
+flip-flops without an RTL name               106                 0
+unused cells removed at floorplan            0                   205
+scan flip-flops at floorplan                 28,601              28,546
+utilization at floorplan                     42.9%               42.8%
+rtl: registers that differ or are unmatched  1,638 of 28,462     6 of 28,537
+rtl: outputs, macro inputs                   4 and 10 fail       all proved
+rtl: RTL registers without a partner         109                 1 (``pk_word[5]``)
+rtl: netlist registers without a partner     141                 0
+===========================================  ==================  ==================
 
 The 205 cells removed at the floorplan, 58 of them flip-flops, are dead logic that ``keep``
 held through synthesis. Moving ``setattr -unset keep`` ahead of the final ``opt_clean`` would

@@ -200,15 +200,15 @@ land on multiples of 2.16 um. On a floorplan of the same synthesis (flow variant
 bank, check store and ring memory has its pins at 0 nm modulo 48 nm from the pin's lower edge,
 that is on a track, where eight of the ten were off it before:
 
-==================  =============  =============
-Macro               y before (um)  y after (um)
-==================  =============  =============
-``u_post_ram_0, 3`` 190.35         190.08
-``u_post_ram_1, 4`` 115.56         116.64
-``u_post_ram_2, 5`` 40.77          41.04
-``u_check_ram_1``   45.09          45.36
-``u_llr_ram_1``     45.09          45.36
-==================  =============  =============
+===================  =============  =============
+Macro                y before (um)  y after (um)
+===================  =============  =============
+``u_post_ram_0, 3``  190.35         190.08
+``u_post_ram_1, 4``  115.56         116.64
+``u_post_ram_2, 5``  40.77          41.04
+``u_check_ram_1``    45.09          45.36
+``u_llr_ram_1``      45.09          45.36
+===================  =============  =============
 
 ``u_check_ram_0`` and ``u_llr_ram_0`` were on the tracks already and did not move. The x
 positions are unchanged. On the global placement of that floorplan ``make ci-flow``, ``make

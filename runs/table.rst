@@ -1,43 +1,43 @@
 Runs
 ====
 
-==========================  =====================  ========  =========  =========  ===============  =====  ===================
-Record                      Stage reached          WNS (ps)  TNS (ps)   Hold (ps)  Overflow         DRC    Cell area (um2)
-==========================  =====================  ========  =========  =========  ===============  =====  ===================
-01_first_synthesis          synthesis, floorplan   -         -          -          -                -      17,250 (synthesis)
-02_first_placement          detailed placement     -11.8     -28.8      -14.6 (FF) 8.27% of tiles   -      20,210
-                                                                                   (placer)
-03_power_grid               placement, IR          -         -          -          -                -      20,210
-04_processor_count          synthesis (P = 2)      -         -          -          -                -      -
-05_first_global_route       global route (trial)   (1)       (1)        -          0                -      -
-06_ci_flow_and_placement    detailed placement     -0.8      -0.8       -14.0 (FF) 8.05% of tiles   -      20,125
-                                                                                   (placer)
-07_clock_tree               clock tree             -21.0     -33.3      +0.3       -                -      +1.4% hold buffers
-08_global_route_overflow    global route (stopped) -         -          -          20,849 at        -      -
-                                                                                   iteration 15
-09_rotator_synthesis        gate-level runs        -         -          -          -                -      17,384 (synthesis)
-10_rtl_freeze               freeze, gate level     -         -          -          -                -      17,384 (synthesis)
-11_frozen_rtl_flow          detailed placement     -54.3     -432.3     -14.4 (FF) -                -      20,153
-                            clock tree             -110.3    -5,415.7   +4.8       -                -      14,199 hold buffers
-                            global route (check,   -         -          -          40,468 at        -      -
-                            stopped)                                               iteration 5
-12_rtl_check                rtl check (trial       -         -          -          -                -      32,297 (synthesis)
+==========================  ======================  ========  =========  ==========  ===============  =====  ===================
+Record                      Stage reached           WNS (ps)  TNS (ps)   Hold (ps)   Overflow         DRC    Cell area (um2)
+==========================  ======================  ========  =========  ==========  ===============  =====  ===================
+01_first_synthesis          synthesis, floorplan    -         -          -           -                -      17,250 (synthesis)
+02_first_placement          detailed placement      -11.8     -28.8      -14.6 (FF)  8.27% of tiles   -      20,210
+                                                                                     (placer)
+03_power_grid               placement, IR           -         -          -           -                -      20,210
+04_processor_count          synthesis (P = 2)       -         -          -           -                -      -
+05_first_global_route       global route (trial)    (1)       (1)        -           0                -      -
+06_ci_flow_and_placement    detailed placement      -0.8      -0.8       -14.0 (FF)  8.05% of tiles   -      20,125
+                                                                                     (placer)
+07_clock_tree               clock tree              -21.0     -33.3      +0.3        -                -      +1.4% hold buffers
+08_global_route_overflow    global route (stopped)  -         -          -           20,849 at        -      -
+                                                                                     iteration 15
+09_rotator_synthesis        gate-level runs         -         -          -           -                -      17,384 (synthesis)
+10_rtl_freeze               freeze, gate level      -         -          -           -                -      17,384 (synthesis)
+11_frozen_rtl_flow          detailed placement      -54.3     -432.3     -14.4 (FF)  -                -      20,153
+11_frozen_rtl_flow          clock tree              -110.3    -5,415.7   +4.8        -                -      14,199 hold buffers
+11_frozen_rtl_flow          global route (check,    -         -          -           40,468 at        -      -
+                            stopped)                                                 iteration 5
+12_rtl_check                rtl check (trial        -         -          -           -                -      32,297 (synthesis)
                             synthesis)
-13_routed_pass              clock tree             -71.6     -808.8     +4.4       -                -      9,066 hold buffers
-                            global route           -209.5    -15,268.4  -91.0      0                -      450 buffers
-                            detailed route         -         -          -          -                -      -
+13_routed_pass              clock tree              -71.6     -808.8     +4.4        -                -      9,066 hold buffers
+13_routed_pass              global route            -209.5    -15,268.4  -91.0       0                -      450 buffers
+13_routed_pass              detailed route          -         -          -           -                -      -
                             (stopped)
-14_route_memory             clock tree             -15.7     -39.4      +3.9       -                -      8,702 hold buffers
-                            global route           -179.2    -15,503.9  -43.9      0                -      72 buffers
-                            global route (hold     -420.0    -29,829.0  -8.1       -                -      6,497 hold buffers
+14_route_memory             clock tree              -15.7     -39.4      +3.9        -                -      8,702 hold buffers
+14_route_memory             global route            -179.2    -15,503.9  -43.9       0                -      72 buffers
+14_route_memory             global route (hold      -420.0    -29,829.0  -8.1        -                -      6,497 hold buffers
                             pass, taken out)
-                            detailed route         -         -          -          -                -      -
+14_route_memory             detailed route          -         -          -           -                -      -
                             (stopped, memory)
-                            clock tree (enable     -22.7     -85.6      +3.9       -                -      8,709 hold buffers
+14_route_memory             clock tree (enable      -22.7     -85.6      +3.9        -                -      8,709 hold buffers
                             copies)
-                            global route (enable   -73.7     -3,988.5   -91.2      0                -      52 buffers
+14_route_memory             global route (enable    -73.7     -3,988.5   -91.2       0                -      52 buffers
                             copies)
-==========================  =====================  ========  =========  =========  ===============  =====  ===================
+==========================  ======================  ========  =========  ==========  ===============  =====  ===================
 
 (1) Not meaningful: the port budgets were not re-read after the stock clock tree step.
 
