@@ -246,3 +246,23 @@ whose driver takes 42 ps and its next stages about 70 ps each at global route (t
 feeds need buffers along their length, or a tap lower in the tree with a shorter lead.
 
 The enable copies are kept in the flow: they take setup TNS at global route to a quarter.
+
+Scan shift with the copies
+--------------------------
+
+``make scan-sim`` on ``fp2e/4_cts.odb`` stopped in its chain trace, since the copies took the
+original's SI net and so forked chain 2::
+
+   [ERROR FLW-0941] chain 2: net _096400_ after 2125 flops leads to 16 SI pins or ports
+
+A copy's SI now takes its own D net, so that it stays off the chains and captures its D in
+shift too; the enables do not matter in shift, where the clock gates are held open by their test
+enable. The tree database of ``fp2e`` was patched the same way (15 SI pins, a session of its own)
+and then passed::
+
+   SCAN PASS: 8 of 8 chains shift
+   build 869 s, run 0 s
+
+and ``signoff run --only equiv,structure,crossings`` passed on it again (eight threads). The
+global route figures above come from the copies as first written (3221cc1); the change of the
+15 SI pins has not been taken through the tree and global route stages again.

@@ -1,8 +1,9 @@
 # Clock gate clones put the enable of one gate at every clone group, over the whole die
 # (runs/14: u_scheduler/advance_reg reached 195 clone enables through 863 ps of buffers). A
 # register that drives enables through buffers and inverters alone is copied once for each bin
-# of its enable pins. A copy takes the original's D, SI and SE nets and the nearest ungated leaf of
-# the same clock, so it holds the same value in every mode.
+# of its enable pins. A copy takes the original's D and SE nets and the nearest ungated leaf of
+# the same clock, so it holds the original's value in the functional mode; its SI takes the D net,
+# so that no chain forks.
 
 proc enable_source {net} {
   set inverted 0
@@ -78,9 +79,11 @@ proc clone_enables {leaves min_sinks bin_um} {
       set x [expr {$sx / [llength $members]}]
       set y [expr {$sy / [llength $members]}]
       set copy [odb::dbInst_create $block [$reg getMaster] "${name}_en$k"]
-      foreach term {D SI SE} {
+      # off the scan chains: in shift the copy takes its own D
+      foreach term {D SE} {
         [$copy findITerm $term] connect [[$reg findITerm $term] getNet]
       }
+      [$copy findITerm SI] connect [[$reg findITerm D] getNet]
       [$copy findITerm CLK] connect [nearest_leaf $leaves $x $y]
       set q [odb::dbNet_create $block "${name}_en${k}_q"]
       [$copy findITerm QN] connect $q
