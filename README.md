@@ -46,7 +46,7 @@ grey.
 | Two-minimum loop endpoints | positive setup slack at SS, no exceptions | 768 endpoints, worst +96.7 ps (placed, earlier netlist) | runs/02_first_placement.rst |
 | Routing | no overflow, clean detailed route | global route: 0 overflow after 10 extra iterations, 2,543,310 um; detailed route stopped in iteration 0 at 39 GB of memory (34 GB with four threads), with no pin access failure | runs/14_route_memory.rst |
 | Early sign-off | PARTIAL with every judged item passing | placement, constrained, exceptions, sdc pass on 3e4cd53 | `make ci-early` |
-| Scan chains | every chain shifts | 8 chains shift on the tree netlist of the earlier netlist, reordered by clock net | `make final-scan-sim` on 4_cts.odb |
+| Scan chains | every chain shifts | 8 of 8 chains shift on the tree netlist of 3e4cd53 with enable copies | runs/14_route_memory.rst |
 | Sign-off | SIGNOFF PASS | not run beyond function, gate-level, logic and early checks | |
 
 Figures come from the runs named. Those of runs/14 come from the floorplan
