@@ -12,21 +12,23 @@ signoff:
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory signoff-checks
 
-# every step runs, and the last line counts the failures
+# Every step runs, side by side, each with its log under FINAL_WORK; the last line counts the
+# failures.
 signoff-checks:
 	@mkdir -p $(FINAL_WORK)
-	@passed=0; failed=0; failed_steps=""; \
+	@for step in $(SIGNOFF_STEPS); do \
+		( start=$$(date +%s); \
+		  if $(MAKE) --no-print-directory $$step > $(FINAL_WORK)/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
+		  echo "$$result in $$(( $$(date +%s) - start )) s" > $(FINAL_WORK)/$$step.result ) & \
+	done; \
+	wait; \
+	passed=0; failed=0; failed_steps=""; \
 	for step in $(SIGNOFF_STEPS); do \
 		echo "== $$step"; \
-		start=$$(date +%s); \
-		if $(MAKE) --no-print-directory $$step; then \
-			passed=$$((passed + 1)); \
-			echo "== $$step: pass in $$(( $$(date +%s) - start )) s"; \
-		else \
-			failed=$$((failed + 1)); \
-			failed_steps="$$failed_steps $$step"; \
-			echo "== $$step: FAIL in $$(( $$(date +%s) - start )) s"; \
-		fi; \
+		cat $(FINAL_WORK)/$$step.log; \
+		result=$$(cat $(FINAL_WORK)/$$step.result 2>/dev/null || echo "FAIL: no result"); \
+		echo "== $$step: $$result"; \
+		case "$$result" in pass*) passed=$$((passed + 1));; *) failed=$$((failed + 1)); failed_steps="$$failed_steps $$step";; esac; \
 	done; \
 	echo "$$passed passed, $$failed failed$${failed_steps:+:$$failed_steps}"; \
 	[ $$failed -eq 0 ]
