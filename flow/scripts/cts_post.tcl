@@ -39,16 +39,29 @@ foreach inst [$block getInsts] {
 # Each memory gets a clock buffer of its own, fed from the first net up its nearest leaf's branch
 # that arrives at least sram_lead ahead of the leaf, so that the memory is clocked ahead of its
 # registers. That covers most of its 50 ps input hold without delay cells, and gives the read paths
-# the lead.
+# the lead. The feed gets a repeater every sram_feed_step: unbuffered, the longest feeds took 148 ps
+# with global route parasitics against far less in the placement estimate (runs/14), and the
+# branch is chosen with the repeaters' delay counted.
 set sram_lead 150
+set sram_feed_step [ord::microns_to_dbu 40]
+# delay of one repeater stage at SS, as measured on the trees of runs/15
+set sram_stage_delay 25.0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+proc driver_location {net} {
+  set inst [driver_inst $net]
+  if {$inst ne ""} { return [$inst getLocation] }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  return [list [$box xMin] [$box yMin]]
+}
 
 proc arrival {inst pin} {
   return [get_property [sta::find_pin "[$inst getName]/$pin"] arrival_max_rise]
 }
 
 set sram_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set sram_feeds {}
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name root
   set iterm [[$block findInst $inst_name] findITerm clk]
@@ -65,10 +78,19 @@ foreach entry $::sram_clock_pins {
     }
   }
 
+  set macro_box [[$block findInst $inst_name] getBBox]
+  set side [expr {$px - [$macro_box xMin] < [$macro_box xMax] - $px ? -3000 : 3000}]
+  set bx [expr {$px + $side}]
+
+  # climb until the branch, with its repeaters, still leads the leaf by sram_lead
   set buffer [driver_inst $best]
   set target [expr {[arrival $buffer Y] - $sram_lead}]
-  while {[arrival $buffer A] > $target} {
-    set upper [driver_inst [[$buffer findITerm A] getNet]]
+  while {1} {
+    set net [[$buffer findITerm A] getNet]
+    lassign [driver_location $net] dx dy
+    set stages [expr {(abs($bx - $dx) + abs($py - $dy)) / $sram_feed_step + 1}]
+    if {[arrival $buffer A] + $stages * $sram_stage_delay <= $target} break
+    set upper [driver_inst $net]
     if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} break
     set buffer $upper
   }
@@ -78,18 +100,40 @@ foreach entry $::sram_clock_pins {
   set clock_buffer [odb::dbInst_create $block $sram_master "clkbuf_sram_$name"]
   set clock_net [odb::dbNet_create $block "clknet_sram_$name"]
   $clock_net setSigType CLOCK
-  [$clock_buffer findITerm A] connect $branch
   [$clock_buffer findITerm Y] connect $clock_net
   $iterm connect $clock_net
-  set macro_box [[$block findInst $inst_name] getBBox]
-  set side [expr {$px - [$macro_box xMin] < [$macro_box xMax] - $px ? -3000 : 3000}]
-  $clock_buffer setLocation [expr {$px + $side}] $py
+  $clock_buffer setLocation $bx $py
   $clock_buffer setPlacementStatus PLACED
-  puts [format "%s/clk from %s through its own buffer, leaf %s %.1f um away" $inst_name [$branch getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+
+  # repeaters on the straight line from the branch's driver
+  lassign [driver_location $branch] dx dy
+  set count [expr {(abs($bx - $dx) + abs($py - $dy)) / $sram_feed_step}]
+  set net $branch
+  for {set k 1} {$k <= $count} {incr k} {
+    set f [expr {double($k) / ($count + 1)}]
+    set repeater [odb::dbInst_create $block $sram_master "clkbuf_sram_${name}_$k"]
+    set repeater_net [odb::dbNet_create $block "clknet_sram_${name}_$k"]
+    $repeater_net setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $repeater_net
+    $repeater setLocation [expr {int($dx + $f * ($bx - $dx))}] [expr {int($dy + $f * ($py - $dy))}]
+    $repeater setPlacementStatus PLACED
+    set net $repeater_net
+  }
+  [$clock_buffer findITerm A] connect $net
+  lappend sram_feeds [list $inst_name [driver_inst $best]]
+  puts [format "%s/clk from %s through %d repeaters and its own buffer, leaf %s %.1f um away" \
+    $inst_name [$branch getName] $count [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 source $::env(LDPC_FLOW_DIR)/scripts/scan_reorder.tcl
 global_connect
 detailed_placement
+estimate_parasitics -placement
+foreach feed $sram_feeds {
+  lassign $feed inst_name leaf_buffer
+  set lead [expr {[arrival $leaf_buffer Y] - [arrival [$block findInst $inst_name] clk]}]
+  puts [format "%s/clk clocked %.1f ps ahead of its nearest leaf" $inst_name $lead]
+}
 
 # The tree builder delays the ungated register tree by a chain of delay buffers at its root to
 # meet the gated branches, and overshoots. The chain is cut back until the mean clock arrival of
