@@ -43,7 +43,12 @@ cts: place
 grt: cts
 	$(ORFS) grt
 
+# The detailed router holds every worker of a batch until the batch ends, about 40 GB in the
+# first iteration at this size (runs/15), so memory and swap together must cover it.
+ROUTE_MEMORY_GB ?= 56
 route: grt
+	@awk -v need=$(ROUTE_MEMORY_GB) '/^(MemTotal|SwapTotal):/ {kb += $$2} END {gb = kb / 1048576; \
+		if (gb < need) {printf "detailed route needs %d GB of memory and swap, this machine has %.0f\n", need, gb; exit 1}}' /proc/meminfo
 	$(ORFS) route
 
 final: route

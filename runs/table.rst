@@ -37,6 +37,13 @@ Record                      Stage reached           WNS (ps)  TNS (ps)   Hold (p
                             copies)
 14_route_memory             global route (enable    -73.7     -3,988.5   -91.2       0                -      52 buffers
                             copies)
+15_detailed_route           clock tree (feed        -13.0     -52.9      +3.9        -                -      10,210 hold buffers
+                            repeaters, fp3)
+15_detailed_route           clock tree (feed        -4.9      -19.3      +3.9        -                -      8,368 hold buffers
+                            repeaters, fp3b)
+15_detailed_route           global route (fp3b)     -63.5     -3,819.9   -31.7       0                -      27 buffers
+15_detailed_route           detailed route (fp2s,   -         -          -           -                -      -
+                            unfinished)
 ==========================  ======================  ========  =========  ==========  ===============  =====  ===================
 
 (1) Not meaningful: the port budgets were not re-read after the stock clock tree step.
@@ -45,6 +52,6 @@ WNS, TNS and hold are at SS (setup) and FF (hold), with ideal clocks before the 
 propagated clocks with placement parasitics after it. From run 13 on, the flow loads both corners
 in one session, and hold is the worse of the two (SS in the hold paths read on the global route of
 run 13). Runs 07 and 08 used the RTL of c526011, whose netlist lost four rotator lanes in
-synthesis (runs/09). The global route figures of runs 13 and 14 use global route parasitics after
+synthesis (runs/09). The global route figures of runs 13 to 15 use global route parasitics after
 the hook named in each record, with no timing repair. No detailed route has finished, so there is
 no DRC count.

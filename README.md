@@ -16,10 +16,13 @@ sign-off gate-level runs showed that Yosys had dropped four rotator lanes of
 the earlier netlist (runs/09_rotator_synthesis.rst). The frozen RTL passes the
 gate-level runs. With the memories placed so that their pins sit on the M4
 tracks, its flow routes globally with no overflow after the project's clock
-tree stage (runs/14_route_memory.rst), but no detailed route has finished: the
-router's memory passed 39 GB early in its first iteration, on a machine of
-47 GB, and the run was stopped. There is no GDS, and the full sign-off run
-has not been made (see Open items).
+tree stage (runs/14_route_memory.rst, runs/15_detailed_route.rst). No detailed
+route has finished. The router keeps every worker of a batch, with its design
+rule checker data, until the batch ends: about 40 GB in the first iteration at
+this size. With a 64 GB swap file on the 47 GB machine it no longer runs out
+of memory, but its first iteration had not finished after more than four
+hours on ten threads (runs/15). There is no GDS, and the full sign-off run has
+not been made (see Open items).
 
 The picture shows the placed registers of the frozen RTL (runs/11) coloured by
 unit (processor 0 red, processor 1 orange, crossbar blue, scheduler green,
@@ -35,16 +38,16 @@ grey.
 | Testbench runs | all pass | 12 of 12, bit-exact against the model | `signoff run --only lock,design,bench` |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass; 28 of 30 and 17 of 20 | `signoff run --only coverage,mutants` on 3e4cd53 |
 | Gate-level runs | all pass | 24 of 24 on the synthesized and floorplan netlists of 3e4cd53 | runs/10_rtl_freeze.rst |
-| Netlist after the tree | equal to synthesis, clean structure and crossings | equiv, structure and crossings pass on 4_cts.odb of 3e4cd53 with bounded clone groups and enable copies | runs/14_route_memory.rst |
+| Netlist after the tree | equal to synthesis, clean structure and crossings | equiv, structure and crossings pass on 4_cts.odb of 3e4cd53 with bounded clone groups, enable copies and memory feed repeaters | runs/14, runs/15 |
 | RTL against netlist | proved or simulated equal | fails: 1,638 registers unmatched after register merges in synthesis; no difference in a lockstep run of three tests; a trial synthesis that keeps every register leaves 6 | runs/12_rtl_check.rst |
-| Core clock | 950 ps at SS | after the tree WNS -22.7 ps, TNS -85.6 ps (placement parasitics); at global route WNS -73.7 ps, TNS -3,988.5 ps, hold -91.2 ps, with design rule repair only | runs/14_route_memory.rst |
-| Placed cells | about 50,000 | 126,033 placed; after the tree 3,351 gate clones, 15 enable register copies and 8,709 hold buffers more | runs/11, runs/14 |
+| Core clock | 950 ps at SS | after the tree WNS -4.9 ps, TNS -19.3 ps (placement parasitics); at global route WNS -63.5 ps, TNS -3,819.9 ps, hold -31.7 ps, with design rule repair only | runs/15_detailed_route.rst |
+| Placed cells | about 50,000 | 126,033 placed; after the tree 3,351 gate clones, 15 enable register copies, 30 memory feed repeaters and 8,368 hold buffers more | runs/11, runs/15 |
 | Utilization at floorplan | 46% | 46% | runs/10_rtl_freeze.rst |
 | Outline | aspect at most 1.25 | 278.1 x 278.1 um | flow/config.mk |
 | SLVT share | at most 35% | 10.3% placed | runs/11_frozen_rtl_flow.rst |
 | Static IR per rail | 2% | VDD 1.01%, VSS 1.34% at placement (vectorless estimate) | runs/11_frozen_rtl_flow.rst |
 | Two-minimum loop endpoints | positive setup slack at SS, no exceptions | 768 endpoints, worst +96.7 ps (placed, earlier netlist) | runs/02_first_placement.rst |
-| Routing | no overflow, clean detailed route | global route: 0 overflow after 10 extra iterations, 2,543,310 um; detailed route stopped in iteration 0 at 39 GB of memory (34 GB with four threads), with no pin access failure | runs/14_route_memory.rst |
+| Routing | no overflow, clean detailed route | global route: 0 overflow after 9 extra iterations, 2,539,140 um; detailed route: first iteration not finished after four hours (37,763 to 67,991 violations counted at 30 to 60%) | runs/15_detailed_route.rst |
 | Early sign-off | PARTIAL with every judged item passing | placement, constrained, exceptions, sdc pass on 3e4cd53 | `make ci-early` |
 | Scan chains | every chain shifts | 8 of 8 chains shift on the tree netlist of 3e4cd53 with enable copies | runs/14_route_memory.rst |
 | Sign-off | SIGNOFF PASS | not run beyond function, gate-level, logic and early checks | |
@@ -52,7 +55,9 @@ grey.
 Figures come from the runs named. Those of runs/14 come from the floorplan
 of commit 642cd64, the tree stage with enable copies of 3221cc1 and the
 global route hook of ee3ce48 as restored in 6f3ffd9, on the synthesis of
-runs/11; those of runs/13 from 72e0613 and
+runs/11. Those of runs/15 come from the tree stage of 83bf3e1 on the same
+placement (flow variant `fp3b`), and its detailed route from the global route
+of runs/14 with the scan inputs of ca4bf8a (`fp2s`); those of runs/13 from 72e0613 and
 ee3ce48 on the earlier floorplan. The earlier netlist is that of commit
 c526011, whose RTL differs from the frozen RTL only in the rotator. The SRAM
 views are typical only, so every timing and IR figure is an estimate.
@@ -78,7 +83,7 @@ views are typical only, so every timing and IR figure is an estimate.
 | `make test` | builds the testbench with Verilator and runs its twelve runs |
 | `make ci-flow` | synthesis, floorplan and global placement, with the flow's constraint, macro and supply checks |
 | `make ci` | the continuous-integration run: the three above, `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --early` on the placed database and the floorplan and scan check |
-| `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow through detailed placement, the project's clock tree stage, global route, detailed route and the final database and GDS |
+| `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow through detailed placement, the project's clock tree stage, global route, detailed route and the final database and GDS; `make route` stops unless memory and swap together reach 56 GB |
 | `make layout-picture` | renders the final GDS in the platform's layer colours to `doc/images/layout.png` |
 | `make power-sources` | writes `signoff/ldpc_slice.power.toml`, the bump feed points for sign-off's drop analysis, from the floorplan |
 | `make scan-sim`, `make xcheck` | scan shift of the placed netlist in Verilator and the four-state reset run of the synthesized netlist in Icarus (see doc/verification.rst) |
@@ -89,26 +94,30 @@ The test command is `make ci` (`.ci/run` calls it step by step). It needs the
 machine's `signoff` command, which is the project's sign-off tool, together
 with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator, OpenROAD and
 Python 3 with NumPy. `build/` is a link to a folder under `/var/cache`.
+On a machine of 47 GB, the detailed route needs a swap file, set up as root
+with `fallocate -l 64G /var/cache/swapfile`, `chmod 600`, `mkswap` and
+`swapon` on it.
 
 ## Open items
 
 Open items with their figures are listed in `signoff/pending`. The main ones:
 
-- Detailed routing has not finished. On the track-aligned floorplan pin
-  access passes, but the router's memory rose from 18 GB at 10% of its first
-  iteration to 39 GB twelve minutes later with twelve threads, on a machine of
-  47 GB, and the run was stopped (runs/14). No GDS, final database or full
-  sign-off run exists, so `runs/signoff.csv` is not recorded, and there is no
-  routed layout picture.
-- Timing: setup after the tree misses by 22.7 ps with placement parasitics,
-  and by 73.7 ps at global route (TNS -3,988.5 ps), where timing repair is
-  skipped because it took over an hour (runs/13). Copies of the scheduler's
-  `advance_reg` near the clock gate clones took that from -179.2 ps
-  (runs/14). The remaining setup misses start at `u_xbar/back_bank` and the
-  Q buffer pointers. Hold at global route misses by 91.2 ps, the worst at a
-  memory whose clock feed takes 148 ps; 902 endpoints, mostly scan inputs.
-  A hold pass at global route took 48 minutes of incremental routing and cost
-  240 ps of setup, and was taken out.
+- Detailed routing has not finished. Pin access passes on the track-aligned
+  floorplan. The router keeps each batch of workers with its checker data
+  until the batch ends (about 40 GB here), which a 64 GB swap file now
+  covers, but its first iteration alone had not finished after more than four
+  hours on ten threads (runs/15). No GDS, final database or full sign-off run
+  exists, so `runs/signoff.csv` is not recorded, and there is no routed layout
+  picture.
+- Timing: setup after the tree misses by 4.9 ps with placement parasitics,
+  and by 63.5 ps at global route (TNS -3,819.9 ps), where timing repair is
+  skipped because it took over an hour (runs/13). The setup misses start at
+  `u_xbar/back_bank`, `u_proc_1/copy_4` and the clock gate enables. Hold at
+  global route misses by 31.7 ps at 815 endpoints (902 and -91.2 ps before
+  the memory feed repeaters), the largest group being the read data of the two
+  LLR memories, which are now clocked up to 250 ps ahead of their capture
+  registers, then scan inputs. A hold pass at global route took 48 minutes of
+  incremental routing and cost 240 ps of setup, and was taken out (runs/14).
 - `signoff run --only rtl` fails on registers that Yosys merged; the
   synthesis change that fixes most of it waits for the next full rebuild
   (runs/12).
