@@ -148,3 +148,51 @@ database (a scratch copy of the configuration, four threads)::
    PASS  structure    7 of 7 items passed, 78 s
    PASS  equiv        6 of 6 items passed, 188 s
    PASS  crossings    6 of 6 items passed, 191 s
+
+``make scan-sim`` on ``fp3b/4_cts.odb`` (Verilator build 833 s)::
+
+   SCAN PASS: 8 of 8 chains shift
+
+Detailed route of ``fp2s``
+--------------------------
+
+Ten threads, with the swap file of 64 GB in place from 22:08. Pin access took 14 minutes (no
+access point missing, ``#macroNoAp = 0``) and track assignment 2.5. Iteration 0 started at 21:56::
+
+   [INFO DRT-0166] Complete pin access.
+   [INFO DRT-0267] cpu time = 02:17:25, elapsed time = 00:14:19, memory = 2170.84 (MB), peak = 2361.49 (MB)
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       elapsed time = 00:06:57, memory = 17000.85 (MB).
+       Completing 20% with 0 violations.
+       elapsed time = 00:23:33, memory = 37735.95 (MB).
+       Completing 30% with 37763 violations.
+       elapsed time = 00:40:05, memory = 11937.20 (MB).
+       Completing 40% with 37763 violations.
+       elapsed time = 01:11:53, memory = 32630.21 (MB).
+       Completing 50% with 64294 violations.
+       elapsed time = 01:53:20, memory = 10613.97 (MB).
+       Completing 60% with 67991 violations.
+       elapsed time = 02:17:23, memory = 23126.88 (MB).
+
+Each batch rose to about 40 GB and fell back when it ended; the kernel moved up to 5.4 GB to swap
+while the tree and global route of ``fp3b`` ran beside it, and the router was never short of
+memory. It kept ten cores busy throughout (``top``: 982% CPU, 39 hours of CPU time at 01:40).
+
+Memory is no longer the limit; time is. Iteration 0 had used about 39 CPU hours at 60 to 70%,
+where the sign-off tool's closing notes give about 50 minutes on eight cores for the whole
+detailed route of a flat block of 59,000 cells. The run is stopped with this record; a session of
+eight hours cannot hold this detailed route at the present cell count.
+
+Next
+----
+
+* Find where iteration 0 spends its time: a detailed route with ``-droute_end_iter 1`` writes the
+  markers of iteration 0 by layer and rule, and the congestion map of the global route shows
+  whether the slow workers lie over the processors' lanes or at the memories.
+* Judge at global route the layer adjustments that the closing notes report halving detailed
+  routing on other kits (more demand moved off M2 and M3), then route the better tree of
+  ``fp3b`` rather than ``fp2s``.
+* Set the memories' clock lead from both sides: the read data of the LLR memories now miss hold
+  at registers clocked up to 250 ps after the memory.
+* The cell count, 2.5 times the plan, sets both the router's memory and its time.

@@ -49,7 +49,7 @@ grey.
 | Two-minimum loop endpoints | positive setup slack at SS, no exceptions | 768 endpoints, worst +96.7 ps (placed, earlier netlist) | runs/02_first_placement.rst |
 | Routing | no overflow, clean detailed route | global route: 0 overflow after 9 extra iterations, 2,539,140 um; detailed route: first iteration not finished after four hours (37,763 to 67,991 violations counted at 30 to 60%) | runs/15_detailed_route.rst |
 | Early sign-off | PARTIAL with every judged item passing | placement, constrained, exceptions, sdc pass on 3e4cd53 | `make ci-early` |
-| Scan chains | every chain shifts | 8 of 8 chains shift on the tree netlist of 3e4cd53 with enable copies | runs/14_route_memory.rst |
+| Scan chains | every chain shifts | 8 of 8 chains shift on the tree netlist of 3e4cd53 with enable copies and memory feed repeaters | runs/15_detailed_route.rst |
 | Sign-off | SIGNOFF PASS | not run beyond function, gate-level, logic and early checks | |
 
 Figures come from the runs named. Those of runs/14 come from the floorplan
