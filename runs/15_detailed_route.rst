@@ -174,15 +174,19 @@ access point missing, ``#macroNoAp = 0``) and track assignment 2.5. Iteration 0 
        elapsed time = 01:53:20, memory = 10613.97 (MB).
        Completing 60% with 67991 violations.
        elapsed time = 02:17:23, memory = 23126.88 (MB).
+       Completing 70% with 67991 violations.
+       elapsed time = 03:54:25, memory = 44886.92 (MB).
 
-Each batch rose to about 40 GB and fell back when it ended; the kernel moved up to 5.4 GB to swap
+Each batch rose to 38 to 45 GB and fell back when it ended; the kernel moved up to 5.4 GB to swap
 while the tree and global route of ``fp3b`` ran beside it, and the router was never short of
 memory. It kept ten cores busy throughout (``top``: 982% CPU, 39 hours of CPU time at 01:40).
 
-Memory is no longer the limit; time is. Iteration 0 had used about 39 CPU hours at 60 to 70%,
+Memory is no longer the limit; time is. From 60% to 70% took 97 minutes. Iteration 0 had used
+about 39 CPU hours at 60 to 70%,
 where the sign-off tool's closing notes give about 50 minutes on eight cores for the whole
 detailed route of a flat block of 59,000 cells. The run is stopped with this record; a session of
-eight hours cannot hold this detailed route at the present cell count.
+eight hours cannot hold this detailed route at the present cell count. At 02:36, 4 h 40 min into
+iteration 0, it had not reached 80%.
 
 Next
 ----
