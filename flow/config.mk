@@ -46,9 +46,12 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supplies.tcl
-# Lowered from 0.62 after global routing overflowed at the right bank column (runs/08). It did not
-# cure the overflow (runs/11).
-export PLACE_DENSITY = 0.56
+# Lowered from 0.62 after global routing overflowed at the right bank column (runs/08), and to 0.50
+# with a site of padding on each side once the tree and hold buffers had packed 116 tiles of
+# 10 um to 70% and more (runs/16).
+export PLACE_DENSITY = 0.50
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 5
@@ -67,7 +70,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 # Timing repair at global route took 45 minutes for setup and then fixed about 18 of 1,914 hold
 # endpoints a minute (runs/13). It is skipped, and only the design rules are repaired.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_post.tcl
-# Late router iterations rarely clear what is left at this size, so they are capped to bound the
-# run time.
-export DETAILED_ROUTE_END_ITERATION = 30
+# The detailed route is capped at six iterations so that it ends within a working session at
+# this size (runs/16).
+export DETAILED_ROUTE_END_ITERATION = 6

@@ -21,7 +21,8 @@ CHECK_FLOORPLAN = openroad -python -exit flow/scripts/check_floorplan.py --floor
 # scripts that need the flow's libraries and corners run inside ORFS
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(strip $(1)) RUN_LOG_NAME_STEM=$(strip $(2))
 
-.PHONY: synth floorplan place cts grt route final ci-flow early check-floorplan check-floorplan-test ir flow-clean layout-picture
+.PHONY: synth floorplan place cts grt route final ci-flow early check-floorplan check-floorplan-test ir flow-clean layout-picture \
+	tile-density
 
 synth:
 	@test -n "$(FLOW_VERILOG)" || { echo "design.json lists no files"; exit 1; }
@@ -90,6 +91,10 @@ two-min-report: place
 picture: place
 	CHECK_ODB=$(PLACED_ODB) DUMP_FILE=$(FLOW_REPORTS)/placement.txt openroad -no_init -exit flow/scripts/dump_placement.tcl
 	$(PYTHON) flow/scripts/placement_picture.py $(FLOW_REPORTS)/placement.txt doc/images/placement.png
+
+# cell area and pins in tiles of 10 um on the tree database
+tile-density:
+	CHECK_ODB=$(FLOW_RESULTS)/4_cts.odb openroad -no_init -exit flow/scripts/tile_density.tcl
 
 # routed layout from the GDS in the platform's layer colours
 layout-picture:

@@ -41,8 +41,10 @@ foreach inst [$block getInsts] {
 # registers. That covers most of its 50 ps input hold without delay cells, and gives the read paths
 # the lead. The feed gets a repeater every sram_feed_step: unbuffered, the longest feeds took 148 ps
 # with global route parasitics against far less in the placement estimate (runs/14), and the
-# branch is chosen with the repeaters' delay counted.
-set sram_lead 150
+# branch is chosen with the repeaters' delay counted. A lead of 150 ps came out at up to 250 ps
+# against the gated registers that capture the read data, which then missed hold by 31.7 ps at
+# global route (runs/15); 100 ps still covers the 50 ps input hold.
+set sram_lead 100
 set sram_feed_step [ord::microns_to_dbu 40]
 # delay of one repeater stage at SS, as measured on the trees of runs/15
 set sram_stage_delay 25.0

@@ -9,3 +9,4 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+source $::env(LDPC_FLOW_DIR)/scripts/ndr_release.tcl

@@ -1,0 +1,124 @@
+Clock net rules, a spread placement and the detailed route
+==========================================================
+
+Command
+-------
+
+::
+
+   make grt FLOW_VARIANT=fp4g        # placement, tree and global route of this record
+   make route FLOW_VARIANT=fp4n      # detailed route, twelve threads
+
+The variants share the synthesis, floorplan and first placement (``3_1``, ``3_2``) of ``fp3b``
+(runs/15). Each of the later ones changes one step:
+
+==========  ====================================================================================
+Variant     Change against the one before
+==========  ====================================================================================
+``fp3d``    detailed route of ``fp3b/5_1_grt.odb``, eight threads, stopped after 30% of iteration 0
+``fp4``     ``PLACE_DENSITY`` 0.50 (was 0.56), one site of padding each side in global and
+            detailed placement, memory clock lead 100 ps (was 150 ps); tree six threads, global
+            route six threads
+``fp4g``    ``fp4`` with the layer adjustments of ``flow/scripts/grt_pre.tcl`` (M2 0.5, M3 0.4,
+            M4 to M7 0.2) at global route, four threads
+``fp4n``    ``fp4g`` with the clock nets' non-default rules taken off after global route
+            (``flow/scripts/ndr_release.tcl``, now the last step of ``grt_post.tcl``)
+``fp4b``    as ``fp4`` with ``PLACE_DENSITY`` 0.45; stopped in the tree stage
+==========  ====================================================================================
+
+Where iteration 0 spends its time
+---------------------------------
+
+``fp3d`` repeats the detailed route of runs/15 on the better tree of ``fp3b``. Pin access and
+track assignment took 16 minutes, and iteration 0 ran at the rate of ``fp2s``::
+
+   fp3d (8 threads)    10% 00:06:36   20% 00:24:38   30% 00:41:09, 37868 violations
+   fp2s (10 threads)   10% 00:06:57   20% 00:23:33   30% 00:40:05, 37763 violations
+
+``perf record`` over 60 s of the first batch (``perf report --sort symbol``, self time)::
+
+   12.27%  drt::frLayer::getMinSpacingValue
+    4.94%  drt::FlexGridGraph::search
+    4.60%  drt::FlexDRWorker::modMinSpacingCostViaHelper
+    4.41%  drt::FlexGridGraph::isExpandable
+    3.51%  drt::FlexGCWorker::Impl::checkMetalSpacing_getMaxSpcVal
+    2.21%  drt::FlexGridGraph::expand
+    2.14%  drt::FlexDRWorker::modMinSpacingCostPlanarHelper
+
+The spacing cost updates lead, not the maze search. One worker of ``fp4g`` (x 23.94 um,
+y 143.64 um, iteration 0) was written out with ``detailed_route_debug -dump_dr`` and run alone with
+``detailed_route_run_worker`` on one thread: 41.7 s, 30 markers, 21 of them on clock nets of the
+gated trees (``clknet_0_*_clone*``), mostly metal spacing on M3 and M4 and end-of-line keep-out on
+M4 and M5. The tree builder gives the upper nets of each tree a rule of double spacing, one rule a
+tree; the global route database of ``fp4g`` had 7,582 nets under 3,783 rules
+(``CTS_NDR_0`` to ``CTS_NDR_3782``), since every gate clone has a tree of its own.
+
+Fix: ``ndr_release.tcl`` takes the rules off every net at the end of the global route stage, so the
+clock nets are routed at the default width and spacing. The global route keeps its guides, which
+were found with the wider spacing.
+
+Placement density
+-----------------
+
+Cell area in tiles of 10 by 10 um on the tree database (``make tile-density``, which sums the
+cells' areas by their centres; ``fp3b`` placed at a density of 0.56, ``fp4`` at 0.50 with
+padding):
+
+==============================  ==========  ==========
+Tiles of 10 um                  fp3b        fp4
+==============================  ==========  ==========
+at 70% of their area and more   116         29
+at 80% and more                 53          1
+at 90% and more                 4           0
+most signal and clock pins      1,609       1,281
+==============================  ==========  ==========
+
+The tree stage and hold buffers add about a quarter to the area that global placement spread
+(20,788 um2 of movable cells at global placement, 26,158 um2 after the tree in ``fp3b``), so tiles
+filled to the target density at global placement end well above it.
+
+Layer adjustments at global route
+---------------------------------
+
+The flow sources ``FASTROUTE_TCL`` in the floorplan step only, and the database keeps the
+adjustments from there on. The trial ``fp3g`` of runs/15, which set them for the global route step
+alone through that variable, therefore ran with the stock 0.25 on every layer, and is void. The
+adjustments now come from the ``PRE_GLOBAL_ROUTE_TCL`` hook, after placement has used the stock
+value.
+
+Results
+-------
+
+SS setup and the worse of SS and FF hold, propagated clocks:
+
+==========================  ==============  ==============  ==============  ==============
+Stage                       fp3b (runs/15)  fp4             fp4g            fp4n
+==========================  ==============  ==============  ==============  ==============
+legalized HPWL              1,736,509 um    2,031,862 um    (fp4)           (fp4)
+tree: setup WNS             -4.9 ps         -93.0 ps        (fp4)           (fp4)
+tree: setup TNS             -19.3 ps        -1,619.5 ps     (fp4)           (fp4)
+tree: hold WNS              +3.9 ps         +4.2 ps         (fp4)           (fp4)
+hold buffers                8,368           5,928           (fp4)           (fp4)
+memory clock lead           149 to 195 ps   87 to 133 ps    (fp4)           (fp4)
+global route time           64 min (4)      13 min (6)      23 min (4)      (fp4g)
+extra iterations            9               4               11              (fp4g)
+wire length                 2,539,140 um    2,852,637 um    2,880,245 um    (fp4g)
+M2, M3 demand               617,479,        777,115,        560,768,        (fp4g)
+                            1,110,357       1,317,074       1,052,253
+global route: setup WNS     -63.5 ps        -57.5 ps        -48.6 ps        (fp4g)
+global route: setup TNS     -3,819.9 ps     -2,166.4 ps     -810.7 ps       (fp4g)
+global route: hold WNS      -31.7 ps        -11.1 ps        -12.1 ps        (fp4g)
+==========================  ==============  ==============  ==============  ==============
+
+The tree stage of ``fp4`` reads worse with placement estimates: its setup misses start at the read
+pointers of the Q buffers (``u_proc_1/u_q_buffer/pointer[*]_reg``, 148 endpoints), whose launch
+leaf has a last stage of 123.7 ps. At global route every figure is better than that of ``fp3b``,
+and the layer adjustments of ``fp4g`` take a fifth of the demand off M2 and three quarters of the
+setup TNS.
+
+Detailed route, iteration 0, twelve threads except ``fp3d``::
+
+   fp3d (8 threads)    10% 00:06:36   20% 00:24:38   30% 00:41:09, 37868 violations
+   fp4g (12 threads)   10% 00:06:49   (stopped)
+   fp4n (12 threads)   10% 00:03:28   20% 00:08:46   30% 00:12:44, 12566 violations
+                       40% 00:17:23
