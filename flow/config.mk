@@ -72,6 +72,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_post.tcl
-# The detailed route is capped at six iterations so that it ends within a working session at
-# this size (runs/16).
-export DETAILED_ROUTE_END_ITERATION = 6
+# The first iteration of the detailed route takes an hour at this size, and the second longer
+# (runs/16). The route stops after the first so that the flow reaches the GDS and sign-off within
+# a working session; its markers are listed as routing misses.
+export DETAILED_ROUTE_END_ITERATION = 1

@@ -7,7 +7,7 @@ Command
 ::
 
    make grt FLOW_VARIANT=fp4g        # placement, tree and global route of this record
-   make route FLOW_VARIANT=fp4n      # detailed route, twelve threads
+   make route FLOW_VARIANT=fp4n      # detailed route, iteration 0 only, fourteen threads
 
 The variants share the synthesis, floorplan and first placement (``3_1``, ``3_2``) of ``fp3b``
 (runs/15). Each of the later ones changes one step:
@@ -116,9 +116,29 @@ leaf has a last stage of 123.7 ps. At global route every figure is better than t
 and the layer adjustments of ``fp4g`` take a fifth of the demand off M2 and three quarters of the
 setup TNS.
 
-Detailed route, iteration 0, twelve threads except ``fp3d``::
+Detailed route
+--------------
+
+Iteration 0, twelve threads except ``fp3d``::
 
    fp3d (8 threads)    10% 00:06:36   20% 00:24:38   30% 00:41:09, 37868 violations
    fp4g (12 threads)   10% 00:06:49   (stopped)
    fp4n (12 threads)   10% 00:03:28   20% 00:08:46   30% 00:12:44, 12566 violations
-                       40% 00:17:23
+                       50% 00:22:46, 22254 violations   80% 00:44:52, 31093 violations
+
+``fp4n`` finished the iteration::
+
+       Completing 100% with 37037 violations.
+       elapsed time = 01:04:14, memory = 42890.27 (MB).
+   [INFO DRT-0199]   Number of violations = 52787.
+   [INFO DRT-0267] cpu time = 10:55:05, elapsed time = 01:04:30, memory = 42680.91 (MB), peak = 47015.81 (MB)
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 10% with 52787 violations.
+       elapsed time = 00:06:01, memory = 46229.67 (MB).
+
+Taking the rules off the clock nets made iteration 0 three times as fast, with a third of the
+markers at 30%; the spread placement and the layer adjustments alone (``fp4g``) did not change its
+rate. The router held up to 12 GB in swap. Iteration 1 ran at half the rate of iteration 0, so the
+six iterations that were planned would have ended after the working session. The run was stopped
+and started again with ``DETAILED_ROUTE_END_ITERATION = 1`` on fourteen threads, so that the flow
+reaches the GDS and sign-off with the markers of iteration 0 left in the layout.
