@@ -72,7 +72,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_post.tcl
-# The first iteration of the detailed route takes an hour at this size, and the second longer
-# (runs/16). The route stops after the first so that the flow reaches the GDS and sign-off within
-# a working session; its markers are listed as routing misses.
+# Each of the first two iterations of the detailed route takes about an hour at this size
+# (runs/16). The route ends with iteration 1 (iterations 0 and 1 run) so that the flow reaches the
+# GDS and sign-off within a working session; what markers remain are listed as routing misses.
 export DETAILED_ROUTE_END_ITERATION = 1

@@ -22,7 +22,7 @@ CHECK_FLOORPLAN = openroad -python -exit flow/scripts/check_floorplan.py --floor
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(strip $(1)) RUN_LOG_NAME_STEM=$(strip $(2))
 
 .PHONY: synth floorplan place cts grt route final ci-flow early check-floorplan check-floorplan-test ir flow-clean layout-picture \
-	tile-density
+	tile-density final-timing
 
 synth:
 	@test -n "$(FLOW_VERILOG)" || { echo "design.json lists no files"; exit 1; }
@@ -91,6 +91,10 @@ two-min-report: place
 picture: place
 	CHECK_ODB=$(PLACED_ODB) DUMP_FILE=$(FLOW_REPORTS)/placement.txt openroad -no_init -exit flow/scripts/dump_placement.tcl
 	$(PYTHON) flow/scripts/placement_picture.py $(FLOW_REPORTS)/placement.txt doc/images/placement.png
+
+# setup and hold of the final database with its extracted parasitics
+final-timing:
+	$(call ORFS_RUN, flow/scripts/final_timing.tcl, 6_final_timing)
 
 # cell area and pins in tiles of 10 um on the tree database
 tile-density:

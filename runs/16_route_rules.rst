@@ -136,9 +136,23 @@ Iteration 0, twelve threads except ``fp3d``::
        Completing 10% with 52787 violations.
        elapsed time = 00:06:01, memory = 46229.67 (MB).
 
+Markers after iteration 0 by rule and layer (the router's table)::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    594      0    617      0    174      0     64      0
+   EOL                  0   2429      0    508      0    417      0     17      0      5      0      2
+   Metal Spacing       61   1050      0   2982      0    779      0     35      0     64      0     23
+   Recheck             49   7452      0   5009      0   2139      0    849      0    229      0     23
+   Short                0   3933    187   1141     46   1286     86    732     61    604     26     50
+   eolKeepOut           0  15210      0   1654      0   1987      0    162      0     42      0      9
+
+Two thirds of the markers are on M2, most of them the end-of-line keep-out of short M2 pieces
+between pin access vias.
+
 Taking the rules off the clock nets made iteration 0 three times as fast, with a third of the
 markers at 30%; the spread placement and the layer adjustments alone (``fp4g``) did not change its
 rate. The router held up to 12 GB in swap. Iteration 1 ran at half the rate of iteration 0, so the
 six iterations that were planned would have ended after the working session. The run was stopped
-and started again with ``DETAILED_ROUTE_END_ITERATION = 1`` on fourteen threads, so that the flow
-reaches the GDS and sign-off with the markers of iteration 0 left in the layout.
+and started again on fourteen threads with ``DETAILED_ROUTE_END_ITERATION = 1``, under which the
+router runs iterations 0 and 1. Iteration 0 repeated itself exactly (52,787 markers) in 55 minutes
+30 seconds.
