@@ -1,50 +1,57 @@
 Runs
 ====
 
-==========================  ======================  ========  =========  ==========  ===============  =====  ===================
-Record                      Stage reached           WNS (ps)  TNS (ps)   Hold (ps)   Overflow         DRC    Cell area (um2)
-==========================  ======================  ========  =========  ==========  ===============  =====  ===================
-01_first_synthesis          synthesis, floorplan    -         -          -           -                -      17,250 (synthesis)
-02_first_placement          detailed placement      -11.8     -28.8      -14.6 (FF)  8.27% of tiles   -      20,210
+==========================  ======================  ========  =========  ==========  ===============  ======  ===================
+Record                      Stage reached           WNS (ps)  TNS (ps)   Hold (ps)   Overflow         DRC     Cell area (um2)
+==========================  ======================  ========  =========  ==========  ===============  ======  ===================
+01_first_synthesis          synthesis, floorplan    -         -          -           -                -       17,250 (synthesis)
+02_first_placement          detailed placement      -11.8     -28.8      -14.6 (FF)  8.27% of tiles   -       20,210
                                                                                      (placer)
-03_power_grid               placement, IR           -         -          -           -                -      20,210
-04_processor_count          synthesis (P = 2)       -         -          -           -                -      -
-05_first_global_route       global route (trial)    (1)       (1)        -           0                -      -
-06_ci_flow_and_placement    detailed placement      -0.8      -0.8       -14.0 (FF)  8.05% of tiles   -      20,125
+03_power_grid               placement, IR           -         -          -           -                -       20,210
+04_processor_count          synthesis (P = 2)       -         -          -           -                -       -
+05_first_global_route       global route (trial)    (1)       (1)        -           0                -       -
+06_ci_flow_and_placement    detailed placement      -0.8      -0.8       -14.0 (FF)  8.05% of tiles   -       20,125
                                                                                      (placer)
-07_clock_tree               clock tree              -21.0     -33.3      +0.3        -                -      +1.4% hold buffers
-08_global_route_overflow    global route (stopped)  -         -          -           20,849 at        -      -
+07_clock_tree               clock tree              -21.0     -33.3      +0.3        -                -       +1.4% hold buffers
+08_global_route_overflow    global route (stopped)  -         -          -           20,849 at        -       -
                                                                                      iteration 15
-09_rotator_synthesis        gate-level runs         -         -          -           -                -      17,384 (synthesis)
-10_rtl_freeze               freeze, gate level      -         -          -           -                -      17,384 (synthesis)
-11_frozen_rtl_flow          detailed placement      -54.3     -432.3     -14.4 (FF)  -                -      20,153
-11_frozen_rtl_flow          clock tree              -110.3    -5,415.7   +4.8        -                -      14,199 hold buffers
-11_frozen_rtl_flow          global route (check,    -         -          -           40,468 at        -      -
+09_rotator_synthesis        gate-level runs         -         -          -           -                -       17,384 (synthesis)
+10_rtl_freeze               freeze, gate level      -         -          -           -                -       17,384 (synthesis)
+11_frozen_rtl_flow          detailed placement      -54.3     -432.3     -14.4 (FF)  -                -       20,153
+11_frozen_rtl_flow          clock tree              -110.3    -5,415.7   +4.8        -                -       14,199 hold buffers
+11_frozen_rtl_flow          global route (check,    -         -          -           40,468 at        -       -
                             stopped)                                                 iteration 5
-12_rtl_check                rtl check (trial        -         -          -           -                -      32,297 (synthesis)
+12_rtl_check                rtl check (trial        -         -          -           -                -       32,297 (synthesis)
                             synthesis)
-13_routed_pass              clock tree              -71.6     -808.8     +4.4        -                -      9,066 hold buffers
-13_routed_pass              global route            -209.5    -15,268.4  -91.0       0                -      450 buffers
-13_routed_pass              detailed route          -         -          -           -                -      -
+13_routed_pass              clock tree              -71.6     -808.8     +4.4        -                -       9,066 hold buffers
+13_routed_pass              global route            -209.5    -15,268.4  -91.0       0                -       450 buffers
+13_routed_pass              detailed route          -         -          -           -                -       -
                             (stopped)
-14_route_memory             clock tree              -15.7     -39.4      +3.9        -                -      8,702 hold buffers
-14_route_memory             global route            -179.2    -15,503.9  -43.9       0                -      72 buffers
-14_route_memory             global route (hold      -420.0    -29,829.0  -8.1        -                -      6,497 hold buffers
+14_route_memory             clock tree              -15.7     -39.4      +3.9        -                -       8,702 hold buffers
+14_route_memory             global route            -179.2    -15,503.9  -43.9       0                -       72 buffers
+14_route_memory             global route (hold      -420.0    -29,829.0  -8.1        -                -       6,497 hold buffers
                             pass, taken out)
-14_route_memory             detailed route          -         -          -           -                -      -
+14_route_memory             detailed route          -         -          -           -                -       -
                             (stopped, memory)
-14_route_memory             clock tree (enable      -22.7     -85.6      +3.9        -                -      8,709 hold buffers
+14_route_memory             clock tree (enable      -22.7     -85.6      +3.9        -                -       8,709 hold buffers
                             copies)
-14_route_memory             global route (enable    -73.7     -3,988.5   -91.2       0                -      52 buffers
+14_route_memory             global route (enable    -73.7     -3,988.5   -91.2       0                -       52 buffers
                             copies)
-15_detailed_route           clock tree (feed        -13.0     -52.9      +3.9        -                -      10,210 hold buffers
+15_detailed_route           clock tree (feed        -13.0     -52.9      +3.9        -                -       10,210 hold buffers
                             repeaters, fp3)
-15_detailed_route           clock tree (feed        -4.9      -19.3      +3.9        -                -      8,368 hold buffers
+15_detailed_route           clock tree (feed        -4.9      -19.3      +3.9        -                -       8,368 hold buffers
                             repeaters, fp3b)
-15_detailed_route           global route (fp3b)     -63.5     -3,819.9   -31.7       0                -      27 buffers
-15_detailed_route           detailed route (fp2s,   -         -          -           -                -      -
+15_detailed_route           global route (fp3b)     -63.5     -3,819.9   -31.7       0                -       27 buffers
+15_detailed_route           detailed route (fp2s,   -         -          -           -                -       -
                             unfinished)
-==========================  ======================  ========  =========  ==========  ===============  =====  ===================
+16_route_rules              clock tree (fp4,        -93.0     -1,619.5   +4.2        -                -       5,928 hold buffers
+                            spread placement)
+16_route_rules              global route (fp4)      -57.5     -2,166.4   -11.1       0                -       18 buffers
+16_route_rules              global route (fp4g,     -48.6     -810.7     -12.1       0                -       -
+                            layer adjustments)
+16_route_rules              detailed route (fp4n,   -         -          -           -                52,787  -
+                            iteration 0)
+==========================  ======================  ========  =========  ==========  ===============  ======  ===================
 
 (1) Not meaningful: the port budgets were not re-read after the stock clock tree step.
 
@@ -53,5 +60,5 @@ propagated clocks with placement parasitics after it. From run 13 on, the flow l
 in one session, and hold is the worse of the two (SS in the hold paths read on the global route of
 run 13). Runs 07 and 08 used the RTL of c526011, whose netlist lost four rotator lanes in
 synthesis (runs/09). The global route figures of runs 13 to 15 use global route parasitics after
-the hook named in each record, with no timing repair. No detailed route has finished, so there is
-no DRC count.
+the hook named in each record, with no timing repair. The DRC column counts the detailed router's
+own markers.

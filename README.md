@@ -14,15 +14,16 @@ The design is **not signed off**. The RTL is frozen at commit 3e4cd53 on a
 278.1 x 278.1 um outline (46% utilization at the floorplan), after the
 sign-off gate-level runs showed that Yosys had dropped four rotator lanes of
 the earlier netlist (runs/09_rotator_synthesis.rst). The frozen RTL passes the
-gate-level runs. With the memories placed so that their pins sit on the M4
-tracks, its flow routes globally with no overflow after the project's clock
-tree stage (runs/14_route_memory.rst, runs/15_detailed_route.rst). No detailed
-route has finished. The router keeps every worker of a batch, with its design
-rule checker data, until the batch ends: about 40 GB in the first iteration at
-this size. With a 64 GB swap file on the 47 GB machine it no longer runs out
-of memory, but its first iteration had not finished after more than four
-hours on ten threads (runs/15). There is no GDS, and the full sign-off run has
-not been made (see Open items).
+gate-level runs. Its flow routes globally with no overflow after the
+project's clock tree stage (runs/14 to runs/16). The detailed route became
+feasible once the clock nets were routed without the tree builder's
+non-default rules, which drew 21 of the 30 markers of a sampled routing
+worker: its first iteration now ends in 56 minutes on fourteen threads,
+where before it had not ended after 4 h 40 min on ten
+(runs/16_route_rules.rst). The router keeps each batch of workers until the
+batch ends, about 45 GB at this size, so it needs a swap file on the 47 GB
+machine (runs/15). The flow stops the detailed route after two iterations,
+with markers left (see Open items).
 
 The picture shows the placed registers of the frozen RTL (runs/11) coloured by
 unit (processor 0 red, processor 1 orange, crossbar blue, scheduler green,
@@ -40,19 +41,22 @@ grey.
 | Gate-level runs | all pass | 24 of 24 on the synthesized and floorplan netlists of 3e4cd53 | runs/10_rtl_freeze.rst |
 | Netlist after the tree | equal to synthesis, clean structure and crossings | equiv, structure and crossings pass on 4_cts.odb of 3e4cd53 with bounded clone groups, enable copies and memory feed repeaters | runs/14, runs/15 |
 | RTL against netlist | proved or simulated equal | fails: 1,638 registers unmatched after register merges in synthesis; no difference in a lockstep run of three tests; a trial synthesis that keeps every register leaves 6 | runs/12_rtl_check.rst |
-| Core clock | 950 ps at SS | after the tree WNS -4.9 ps, TNS -19.3 ps (placement parasitics); at global route WNS -63.5 ps, TNS -3,819.9 ps, hold -31.7 ps, with design rule repair only | runs/15_detailed_route.rst |
-| Placed cells | about 50,000 | 126,033 placed; after the tree 3,351 gate clones, 15 enable register copies, 30 memory feed repeaters and 8,368 hold buffers more | runs/11, runs/15 |
+| Core clock | 950 ps at SS | after the tree WNS -93.0 ps, TNS -1,619.5 ps (placement parasitics); at global route WNS -48.6 ps, TNS -810.7 ps, hold -12.1 ps, with design rule repair only | runs/16_route_rules.rst |
+| Placed cells | about 50,000 | 126,033 placed (runs/11); the tree stage of runs/16 adds 3,887 gate clones, 26 enable register copies, 25 memory feed repeaters and 5,928 hold buffers | runs/11, runs/16 |
 | Utilization at floorplan | 46% | 46% | runs/10_rtl_freeze.rst |
 | Outline | aspect at most 1.25 | 278.1 x 278.1 um | flow/config.mk |
 | SLVT share | at most 35% | 10.3% placed | runs/11_frozen_rtl_flow.rst |
 | Static IR per rail | 2% | VDD 1.01%, VSS 1.34% at placement (vectorless estimate) | runs/11_frozen_rtl_flow.rst |
 | Two-minimum loop endpoints | positive setup slack at SS, no exceptions | 768 endpoints, worst +96.7 ps (placed, earlier netlist) | runs/02_first_placement.rst |
-| Routing | no overflow, clean detailed route | global route: 0 overflow after 9 extra iterations, 2,539,140 um; detailed route: first iteration not finished after four hours (37,763 to 67,991 violations counted at 30 to 60%) | runs/15_detailed_route.rst |
+| Routing | no overflow, clean detailed route | global route: 0 overflow after 11 extra iterations, 2,880,245 um; detailed route: 52,787 markers after iteration 0 (56 minutes, fourteen threads) | runs/16_route_rules.rst |
 | Early sign-off | PARTIAL with every judged item passing | placement, constrained, exceptions, sdc pass on 3e4cd53 | `make ci-early` |
 | Scan chains | every chain shifts | 8 of 8 chains shift on the tree netlist of 3e4cd53 with enable copies and memory feed repeaters | runs/15_detailed_route.rst |
 | Sign-off | SIGNOFF PASS | not run beyond function, gate-level, logic and early checks | |
 
-Figures come from the runs named. Those of runs/14 come from the floorplan
+Figures come from the runs named. Those of runs/16 come from the flow of
+commit a560a91 with the route settings of 5abfae2 on the synthesis,
+floorplan and first placement of runs/15 (flow variants `fp4`, `fp4g` and
+`fp4n`). Those of runs/14 come from the floorplan
 of commit 642cd64, the tree stage with enable copies of 3221cc1 and the
 global route hook of ee3ce48 as restored in 6f3ffd9, on the synthesis of
 runs/11. Those of runs/15 come from the tree stage of 83bf3e1 on the same
@@ -84,6 +88,8 @@ views are typical only, so every timing and IR figure is an estimate.
 | `make ci-flow` | synthesis, floorplan and global placement, with the flow's constraint, macro and supply checks |
 | `make ci` | the continuous-integration run: the three above, `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --early` on the placed database and the floorplan and scan check |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow through detailed placement, the project's clock tree stage, global route, detailed route and the final database and GDS; `make route` stops unless memory and swap together reach 56 GB |
+| `make final-timing` | setup and hold of the final database with its extracted parasitics read for each corner, grouped by endpoint pin and start |
+| `make tile-density` | cell area and pins in tiles of 10 um on the tree database |
 | `make layout-picture` | renders the final GDS in the platform's layer colours to `doc/images/layout.png` |
 | `make power-sources` | writes `signoff/ldpc_slice.power.toml`, the bump feed points for sign-off's drop analysis, from the floorplan |
 | `make scan-sim`, `make xcheck` | scan shift of the placed netlist in Verilator and the four-state reset run of the synthesized netlist in Icarus (see doc/verification.rst) |
@@ -102,22 +108,17 @@ with `fallocate -l 64G /var/cache/swapfile`, `chmod 600`, `mkswap` and
 
 Open items with their figures are listed in `signoff/pending`. The main ones:
 
-- Detailed routing has not finished. Pin access passes on the track-aligned
-  floorplan. The router keeps each batch of workers with its checker data
-  until the batch ends (about 40 GB here), which a 64 GB swap file now
-  covers, but its first iteration alone had not finished after more than four
-  hours on ten threads (runs/15). No GDS, final database or full sign-off run
-  exists, so `runs/signoff.csv` is not recorded, and there is no routed layout
-  picture.
-- Timing: setup after the tree misses by 4.9 ps with placement parasitics,
-  and by 63.5 ps at global route (TNS -3,819.9 ps), where timing repair is
-  skipped because it took over an hour (runs/13). The setup misses start at
-  `u_xbar/back_bank`, `u_proc_1/copy_4` and the clock gate enables. Hold at
-  global route misses by 31.7 ps at 815 endpoints (902 and -91.2 ps before
-  the memory feed repeaters), the largest group being the read data of the two
-  LLR memories, which are now clocked up to 250 ps ahead of their capture
-  registers, then scan inputs. A hold pass at global route took 48 minutes of
-  incremental routing and cost 240 ps of setup, and was taken out (runs/14).
+- Detailed routing is not clean. The flow stops the router after iterations
+  0 and 1, each about an hour at this size, and leaves their markers in the
+  layout (52,787 after iteration 0, two thirds of them on M2, mostly
+  end-of-line keep-out). More iterations, or a repair pass on the routed
+  database, need a session of their own (runs/16).
+- Timing: setup misses by 48.6 ps at global route (TNS -810.7 ps), where
+  timing repair is skipped because it took over an hour (runs/13), and hold
+  by 12.1 ps. After the tree the setup misses start at the read pointers of
+  the Q buffers, whose launch leaf has a last stage of 123.7 ps (runs/16). A
+  hold pass at global route took 48 minutes of incremental routing and cost
+  240 ps of setup, and was taken out (runs/14).
 - `signoff run --only rtl` fails on registers that Yosys merged; the
   synthesis change that fixes most of it waits for the next full rebuild
   (runs/12).
