@@ -156,3 +156,29 @@ six iterations that were planned would have ended after the working session. The
 and started again on fourteen threads with ``DETAILED_ROUTE_END_ITERATION = 1``, under which the
 router runs iterations 0 and 1. Iteration 0 repeated itself exactly (52,787 markers) in 55 minutes
 30 seconds.
+
+Iteration 1 on fourteen threads::
+
+       Completing 10% with 52787 violations.
+       elapsed time = 00:05:02, memory = 46400.62 (MB).
+       Completing 60% with 28171 violations.
+       elapsed time = 00:43:24, memory = 45308.30 (MB).
+       Completing 100% with 6456 violations.
+       elapsed time = 01:14:39, memory = 41878.15 (MB).
+   [INFO DRT-0199]   Number of violations = 7737.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   Corner Spacing       0      0      0      1      0      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0    190      0    129      0     23      0      8
+   EOL                  0    543      0     98      0    109      0      9      0      1      0
+   Metal Spacing       14    121      0   1265      0    111      0      5      0      6      0
+   Recheck             26    728      0    478      0     48      0      1      0      0      0
+   Short                0    263      5    151      0    117      0      2      0      1      0
+   eolKeepOut           0   2445      0    352      0    448      0     36      0      3      0
+   Took 7940 seconds: detailed_route ... -droute_end_iter 1 -verbose 1 -drc_report_iter_step 5
+   Design area 42000 um^2 55% utilization.
+
+The detailed route of the committed flow takes 2 h 12 min on fourteen threads and leaves 7,737
+markers, a seventh of those after iteration 0: 2,445 end-of-line keep-out markers on M2 and 1,265
+metal spacing markers on M3 lead. No antenna violation is found (the technology LEF has no antenna
+rules). How many of these later iterations clear has not been measured.
+

@@ -51,6 +51,8 @@ Record                      Stage reached           WNS (ps)  TNS (ps)   Hold (p
                             layer adjustments)
 16_route_rules              detailed route (fp4n,   -         -          -           -                52,787  -
                             iteration 0)
+16_route_rules              detailed route (fp4n,   -         -          -           -                7,737   42,000 with SRAMs
+                            iterations 0 and 1)
 ==========================  ======================  ========  =========  ==========  ===============  ======  ===================
 
 (1) Not meaningful: the port budgets were not re-read after the stock clock tree step.

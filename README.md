@@ -22,8 +22,8 @@ worker: its first iteration now ends in 56 minutes on fourteen threads,
 where before it had not ended after 4 h 40 min on ten
 (runs/16_route_rules.rst). The router keeps each batch of workers until the
 batch ends, about 45 GB at this size, so it needs a swap file on the 47 GB
-machine (runs/15). The flow stops the detailed route after two iterations,
-with markers left (see Open items).
+machine (runs/15). The flow stops the detailed route after two iterations
+(2 h 12 min), which leave 7,737 markers (see Open items).
 
 The picture shows the placed registers of the frozen RTL (runs/11) coloured by
 unit (processor 0 red, processor 1 orange, crossbar blue, scheduler green,
@@ -48,7 +48,7 @@ grey.
 | SLVT share | at most 35% | 10.3% placed | runs/11_frozen_rtl_flow.rst |
 | Static IR per rail | 2% | VDD 1.01%, VSS 1.34% at placement (vectorless estimate) | runs/11_frozen_rtl_flow.rst |
 | Two-minimum loop endpoints | positive setup slack at SS, no exceptions | 768 endpoints, worst +96.7 ps (placed, earlier netlist) | runs/02_first_placement.rst |
-| Routing | no overflow, clean detailed route | global route: 0 overflow after 11 extra iterations, 2,880,245 um; detailed route: 52,787 markers after iteration 0 (56 minutes, fourteen threads) | runs/16_route_rules.rst |
+| Routing | no overflow, clean detailed route | global route: 0 overflow after 11 extra iterations, 2,880,245 um; detailed route: 7,737 markers after iterations 0 and 1 (2 h 12 min, fourteen threads) | runs/16_route_rules.rst |
 | Early sign-off | PARTIAL with every judged item passing | placement, constrained, exceptions, sdc pass on 3e4cd53 | `make ci-early` |
 | Scan chains | every chain shifts | 8 of 8 chains shift on the tree netlist of 3e4cd53 with enable copies and memory feed repeaters | runs/15_detailed_route.rst |
 | Sign-off | SIGNOFF PASS | not run beyond function, gate-level, logic and early checks | |
@@ -109,10 +109,10 @@ with `fallocate -l 64G /var/cache/swapfile`, `chmod 600`, `mkswap` and
 Open items with their figures are listed in `signoff/pending`. The main ones:
 
 - Detailed routing is not clean. The flow stops the router after iterations
-  0 and 1, each about an hour at this size, and leaves their markers in the
-  layout (52,787 after iteration 0, two thirds of them on M2, mostly
-  end-of-line keep-out). More iterations, or a repair pass on the routed
-  database, need a session of their own (runs/16).
+  0 and 1, each about an hour at this size, and leaves 7,737 markers in the
+  layout, led by end-of-line keep-out on M2 (2,445) and metal spacing on M3
+  (1,265). More iterations, or a repair pass on the routed database, need a
+  session of their own (runs/16).
 - Timing: setup misses by 48.6 ps at global route (TNS -810.7 ps), where
   timing repair is skipped because it took over an hour (runs/13), and hold
   by 12.1 ps. After the tree the setup misses start at the read pointers of
