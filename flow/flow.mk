@@ -103,7 +103,8 @@ tile-density:
 # routed layout from the GDS in the platform's layer colours
 layout-picture:
 	$(or $(PYTHON_EXE),python3) flow/scripts/layout_picture.py --gds $(FLOW_RESULTS)/6_final.gds \
-		--layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --out doc/images/layout.png
+		--layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --out doc/images/layout.png \
+		--show M2 M3 M4 M5 M6 M7
 
 # feed points of the top level's bumps for sign-off's drop analysis, from the floorplan's grid
 power-sources: floorplan

@@ -360,7 +360,13 @@ def check_chains(block):
         if members and first_stage(members[-1], clock):
             fail(f"chain {chain} ends on the synchronizer stage {plain(members[-1].getName())}")
         print(f"chain {chain}: {len(members)} flops on {clock}")
-    missing = [flop for flop in flops if flop.getName() not in visited]
+    # enable register copies take their D net on SI and hold their value in shift
+    copies = [flop for flop in flops if flop.getName() not in visited
+              and flop.findITerm("SI").getNet() is not None
+              and flop.findITerm("SI").getNet() == flop.findITerm("D").getNet()]
+    if copies:
+        print(f"{len(copies)} scan flops off the chains with SI on their D net, such as {plain(copies[0].getName())}")
+    missing = [flop for flop in flops if flop.getName() not in visited and flop not in copies]
     if missing:
         fail(f"{len(missing)} scan flops are on no chain, such as {plain(missing[0].getName())}")
 

@@ -5,8 +5,8 @@ set spef $::env(RESULTS_DIR)/6_final.spef
 if {![file exists $spef]} {
   utl::error FLW 940 "final timing: no parasitics at $spef"
 }
-foreach corner [sta::corners] {
-  read_spef -corner [$corner name] $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
 }
 set_propagated_clock [all_clocks]
 

@@ -8,7 +8,7 @@ coded bits, 6,144 data bits) by layered offset min-sum, with two processors of
 enter at eight per beat, data leaves at 64 bits per beat, and an AHB-Lite port
 on an asynchronous fabric clock holds the configuration and status.
 
-![placement](doc/images/placement.png)
+![routed layout](doc/images/layout.png)
 
 The design is **not signed off**. The RTL is frozen at commit 3e4cd53 on a
 278.1 x 278.1 um outline (46% utilization at the floorplan), after the
@@ -25,10 +25,11 @@ batch ends, about 45 GB at this size, so it needs a swap file on the 47 GB
 machine (runs/15). The flow stops the detailed route after two iterations
 (2 h 12 min), which leave 7,737 markers (see Open items).
 
-The picture shows the placed registers of the frozen RTL (runs/11) coloured by
-unit (processor 0 red, processor 1 orange, crossbar blue, scheduler green,
-packer purple, ring writer cyan, register block yellow) and the ten SRAMs in
-grey.
+The picture shows the routed layout of runs/16 (flow variant `fp4n`,
+`make layout-picture`), M2 to M7 only, since the cell layers and the M8 and
+M9 supply straps cover the whole block. `doc/images/placement.png` shows the
+placed registers of the frozen RTL (runs/11) coloured by unit and the ten
+SRAMs in grey.
 
 ## Targets and results
 
