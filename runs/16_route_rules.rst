@@ -182,3 +182,40 @@ markers, a seventh of those after iteration 0: 2,445 end-of-line keep-out marker
 metal spacing markers on M3 lead. No antenna violation is found (the technology LEF has no antenna
 rules). How many of these later iterations clear has not been measured.
 
+Final database and GDS
+----------------------
+
+Fill, the final report (18 minutes, extraction included) and the GDS merge followed the detailed
+route of ``fp4n`` by script. ``make final-timing`` on ``6_final.odb`` with ``6_final.spef`` read
+for each corner::
+
+   worst slack max -106.7
+   worst slack min -21.1
+   tns max -8645.2
+   max: 314 endpoints under 0 ps
+     90  D from u_proc_0/u_q_buffer/pointer[*]_reg/QN
+     52  ENA from u_proc_1/u_q_buffer/pointer[*]_reg/QN
+     24  D from u_proc_1/u_q_buffer/pointer[*]_reg/QN
+     19  D from u_proc_1/g_lane[*].u_lane/old_magnitude[*]_reg/QN
+     18  ENA from u_proc_0/u_q_buffer/pointer[*]_reg/QN
+     18  ENA from u_scheduler/advance_reg/QN
+   min: 134 endpoints under 0 ps
+     19  D from u_proc_1/g_lane[*].u_lane/loop_state[*]_reg/QN
+
+Setup reads 58 ps worse on the extracted layout than at global route. Two thirds of the misses
+start at the Q buffers' read pointers, as after the tree; they want their own fanout tree or a
+copy of the pointer for each half of the lanes. Hold misses at 134 endpoints by up to 21.1 ps.
+
+The project's own checks on the final database (``make signoff-checks``):
+
+==============================  =========================================================
+Check                           Result
+==============================  =========================================================
+two-minimum loop report         pass: 768 endpoints, worst setup slack +164.0 ps at SS
+four-state reset run            pass
+SLVT share                      pass: 9.0% of 155,979 placed standard cells
+floorplan and scan check        failed on 26 enable register copies off the chains; the
+                                check now accepts a scan flop whose SI takes its D net,
+                                and then passes
+==============================  =========================================================
+

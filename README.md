@@ -42,13 +42,13 @@ SRAMs in grey.
 | Gate-level runs | all pass | 24 of 24 on the synthesized and floorplan netlists of 3e4cd53 | runs/10_rtl_freeze.rst |
 | Netlist after the tree | equal to synthesis, clean structure and crossings | equiv, structure and crossings pass on 4_cts.odb of 3e4cd53 with bounded clone groups, enable copies and memory feed repeaters | runs/14, runs/15 |
 | RTL against netlist | proved or simulated equal | fails: 1,638 registers unmatched after register merges in synthesis; no difference in a lockstep run of three tests; a trial synthesis that keeps every register leaves 6 | runs/12_rtl_check.rst |
-| Core clock | 950 ps at SS | after the tree WNS -93.0 ps, TNS -1,619.5 ps (placement parasitics); at global route WNS -48.6 ps, TNS -810.7 ps, hold -12.1 ps, with design rule repair only | runs/16_route_rules.rst |
+| Core clock | 950 ps at SS | routed and extracted: setup WNS -106.7 ps, TNS -8,645.2 ps (314 endpoints), hold -21.1 ps (134 endpoints); at global route WNS -48.6 ps, TNS -810.7 ps | `make final-timing`, runs/16_route_rules.rst |
 | Placed cells | about 50,000 | 126,033 placed (runs/11); the tree stage of runs/16 adds 3,887 gate clones, 26 enable register copies, 25 memory feed repeaters and 5,928 hold buffers | runs/11, runs/16 |
 | Utilization at floorplan | 46% | 46% | runs/10_rtl_freeze.rst |
 | Outline | aspect at most 1.25 | 278.1 x 278.1 um | flow/config.mk |
-| SLVT share | at most 35% | 10.3% placed | runs/11_frozen_rtl_flow.rst |
+| SLVT share | at most 35% | 9.0% of 155,979 placed standard cells, final database | `make slvt-share`, runs/16 |
 | Static IR per rail | 2% | VDD 1.01%, VSS 1.34% at placement (vectorless estimate) | runs/11_frozen_rtl_flow.rst |
-| Two-minimum loop endpoints | positive setup slack at SS, no exceptions | 768 endpoints, worst +96.7 ps (placed, earlier netlist) | runs/02_first_placement.rst |
+| Two-minimum loop endpoints | positive setup slack at SS, no exceptions | 768 endpoints, worst +164.0 ps on the routed, extracted layout | `make final-two-min`, runs/16 |
 | Routing | no overflow, clean detailed route | global route: 0 overflow after 11 extra iterations, 2,880,245 um; detailed route: 7,737 markers after iterations 0 and 1 (2 h 12 min, fourteen threads) | runs/16_route_rules.rst |
 | Early sign-off | PARTIAL with every judged item passing | placement, constrained, exceptions, sdc pass on 3e4cd53 | `make ci-early` |
 | Scan chains | every chain shifts | 8 of 8 chains shift on the tree netlist of 3e4cd53 with enable copies and memory feed repeaters | runs/15_detailed_route.rst |
@@ -114,12 +114,12 @@ Open items with their figures are listed in `signoff/pending`. The main ones:
   layout, led by end-of-line keep-out on M2 (2,445) and metal spacing on M3
   (1,265). More iterations, or a repair pass on the routed database, need a
   session of their own (runs/16).
-- Timing: setup misses by 48.6 ps at global route (TNS -810.7 ps), where
-  timing repair is skipped because it took over an hour (runs/13), and hold
-  by 12.1 ps. After the tree the setup misses start at the read pointers of
-  the Q buffers, whose launch leaf has a last stage of 123.7 ps (runs/16). A
-  hold pass at global route took 48 minutes of incremental routing and cost
-  240 ps of setup, and was taken out (runs/14).
+- Timing: on the routed, extracted layout setup misses by 106.7 ps (TNS
+  -8,645.2 ps, 314 endpoints) and hold by 21.1 ps (134 endpoints). Timing
+  repair at global route is skipped because it took over an hour (runs/13).
+  Two thirds of the setup misses start at the read pointers of the Q
+  buffers (runs/16). A hold pass at global route took 48 minutes of
+  incremental routing and cost 240 ps of setup, and was taken out (runs/14).
 - `signoff run --only rtl` fails on registers that Yosys merged; the
   synthesis change that fixes most of it waits for the next full rebuild
   (runs/12).
