@@ -211,6 +211,7 @@ The project's own checks on the final database (``make signoff-checks``):
 ==============================  =========================================================
 Check                           Result
 ==============================  =========================================================
+scan shift simulation           pass: 8 of 8 chains shift (Verilator build 907 s)
 two-minimum loop report         pass: 768 endpoints, worst setup slack +164.0 ps at SS
 four-state reset run            pass
 SLVT share                      pass: 9.0% of 155,979 placed standard cells
