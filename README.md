@@ -23,7 +23,8 @@ where before it had not ended after 4 h 40 min on ten
 (runs/16_route_rules.rst). The router keeps each batch of workers until the
 batch ends, about 45 GB at this size, so it needs a swap file on the 47 GB
 machine (runs/15). The flow stops the detailed route after two iterations
-(2 h 12 min), which leave 7,737 markers (see Open items).
+(2 h 12 min), which leave 7,737 markers, and goes on to the final database
+and GDS, on which `make signoff-checks` has run (see Open items).
 
 The picture shows the routed layout of runs/16 (flow variant `fp4n`,
 `make layout-picture`), M2 to M7 only, since the cell layers and the M8 and
@@ -39,20 +40,20 @@ SRAMs in grey.
 | Freeze cycles per codeword | plan about 36 | 62 | `+test=workload` |
 | Testbench runs | all pass | 12 of 12, bit-exact against the model | `signoff run --only lock,design,bench` |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass; 28 of 30 and 17 of 20 | `signoff run --only coverage,mutants` on 3e4cd53 |
-| Gate-level runs | all pass | 24 of 24 on the synthesized and floorplan netlists of 3e4cd53 | runs/10_rtl_freeze.rst |
-| Netlist after the tree | equal to synthesis, clean structure and crossings | equiv, structure and crossings pass on 4_cts.odb of 3e4cd53 with bounded clone groups, enable copies and memory feed repeaters | runs/14, runs/15 |
+| Gate-level runs | all pass | 24 of 24 on the final netlist of runs/16 | `make signoff-checks`, runs/16 |
+| Final netlist | equal to synthesis, clean structure and crossings | equiv, structure and crossings pass on the final database of runs/16 | `make signoff-checks`, runs/16 |
 | RTL against netlist | proved or simulated equal | fails: 1,638 registers unmatched after register merges in synthesis; no difference in a lockstep run of three tests; a trial synthesis that keeps every register leaves 6 | runs/12_rtl_check.rst |
 | Core clock | 950 ps at SS | routed and extracted: setup WNS -106.7 ps, TNS -8,645.2 ps (314 endpoints), hold -21.1 ps (134 endpoints); at global route WNS -48.6 ps, TNS -810.7 ps | `make final-timing`, runs/16_route_rules.rst |
 | Placed cells | about 50,000 | 126,033 placed (runs/11); the tree stage of runs/16 adds 3,887 gate clones, 26 enable register copies, 25 memory feed repeaters and 5,928 hold buffers | runs/11, runs/16 |
 | Utilization at floorplan | 46% | 46% | runs/10_rtl_freeze.rst |
 | Outline | aspect at most 1.25 | 278.1 x 278.1 um | flow/config.mk |
 | SLVT share | at most 35% | 9.0% of 155,979 placed standard cells, final database | `make slvt-share`, runs/16 |
-| Static IR per rail | 2% | VDD 1.01%, VSS 1.34% at placement (vectorless estimate) | runs/11_frozen_rtl_flow.rst |
+| Static IR per rail | 2% | VDD 2.99% on the final layout at the workload's power with the plan's bump sources; VSS within | `make signoff-checks`, runs/16 |
 | Two-minimum loop endpoints | positive setup slack at SS, no exceptions | 768 endpoints, worst +164.0 ps on the routed, extracted layout | `make final-two-min`, runs/16 |
 | Routing | no overflow, clean detailed route | global route: 0 overflow after 11 extra iterations, 2,880,245 um; detailed route: 7,737 markers after iterations 0 and 1 (2 h 12 min, fourteen threads) | runs/16_route_rules.rst |
 | Early sign-off | PARTIAL with every judged item passing | placement, constrained, exceptions, sdc pass on 3e4cd53 | `make ci-early` |
 | Scan chains | every chain shifts | 8 of 8 chains shift on the final netlist of runs/16 | `make final-scan-sim` |
-| Sign-off | SIGNOFF PASS | not run beyond function, gate-level, logic and early checks | |
+| Sign-off | SIGNOFF PASS | not signed off: on the final database and GDS of runs/16, lvs (275 shorts), drc, slack, electrical, ir and rtl are open; the other items that ended pass | `make signoff-checks`, runs/16 |
 
 Figures come from the runs named. Those of runs/16 come from the flow of
 commit a560a91 with the route settings of 5abfae2 on the synthesis,
@@ -109,6 +110,11 @@ with `fallocate -l 64G /var/cache/swapfile`, `chmod 600`, `mkswap` and
 
 Open items with their figures are listed in `signoff/pending`. The main ones:
 
+- Sign-off: on the final database and GDS of runs/16, lvs finds 275 shorts
+  and drc fails 12 of 15 rule groups where the route stopped, slack,
+  electrical (slew at the clock gates' SE pins), IR (VDD 2.99%) and rtl are
+  open; the run had not ended when this was written, so `runs/signoff.csv`
+  is not yet recorded.
 - Detailed routing is not clean. The flow stops the router after iterations
   0 and 1, each about an hour at this size, and leaves 7,737 markers in the
   layout, led by end-of-line keep-out on M2 (2,445) and metal spacing on M3
