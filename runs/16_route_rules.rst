@@ -221,7 +221,7 @@ floorplan and scan check        failed on 26 enable register copies off the chai
 ==============================  =========================================================
 
 ``make signoff-checks FLOW_VARIANT=fp4n`` ran ``signoff run --record`` on the final database and
-GDS at eight jobs. The items that had ended 74 minutes in (the rows that then stood in
+GDS at eight jobs. The items that had ended 78 minutes in (the rows that then stood in
 ``signoff/pending`` are why some passing items show FAIL: a pending row under which nothing fails
 is itself a failure, and those rows were taken out after this run):
 
@@ -252,5 +252,9 @@ slack       OPEN    SS setup -106.7 ps at 313 endpoints; hold -22.1 ps at 136 en
 ir          OPEN    VDD 2.99% against 2%
 drc         OPEN    12 of 15 rule groups, led by M4 spacing, M4 bends and V4 spacing
 rtl         OPEN    3 of 6 items, as in runs/12
+exceptions  PASS
+constrained PASS
+sdc         PASS
+clocks      OPEN    port skew of core_clk 53.2 ps at FF against 47.5 ps (13 of 257 port registers)
 ==========  ======  ==========================================================================
 

@@ -53,7 +53,7 @@ SRAMs in grey.
 | Routing | no overflow, clean detailed route | global route: 0 overflow after 11 extra iterations, 2,880,245 um; detailed route: 7,737 markers after iterations 0 and 1 (2 h 12 min, fourteen threads) | runs/16_route_rules.rst |
 | Early sign-off | PARTIAL with every judged item passing | placement, constrained, exceptions, sdc pass on 3e4cd53 | `make ci-early` |
 | Scan chains | every chain shifts | 8 of 8 chains shift on the final netlist of runs/16 | `make final-scan-sim` |
-| Sign-off | SIGNOFF PASS | not signed off: on the final database and GDS of runs/16, lvs (275 shorts), drc, slack, electrical, ir and rtl are open; the other items that ended pass | `make signoff-checks`, runs/16 |
+| Sign-off | SIGNOFF PASS | not signed off: on the final database and GDS of runs/16, lvs (275 shorts), drc, slack, electrical, clocks (port skew), ir and rtl are open; the other items that ended pass | `make signoff-checks`, runs/16 |
 
 Figures come from the runs named. Those of runs/16 come from the flow of
 commit a560a91 with the route settings of 5abfae2 on the synthesis,
@@ -112,8 +112,8 @@ Open items with their figures are listed in `signoff/pending`. The main ones:
 
 - Sign-off: on the final database and GDS of runs/16, lvs finds 275 shorts
   and drc fails 12 of 15 rule groups where the route stopped, slack,
-  electrical (slew at the clock gates' SE pins), IR (VDD 2.99%) and rtl are
-  open; the run had not ended when this was written, so `runs/signoff.csv`
+  electrical (slew at the clock gates' SE pins), clocks (port skew 53.2 ps
+  at FF), IR (VDD 2.99%) and rtl are open; the run had not ended when this was written, so `runs/signoff.csv`
   is not yet recorded.
 - Detailed routing is not clean. The flow stops the router after iterations
   0 and 1, each about an hour at this size, and leaves 7,737 markers in the
