@@ -225,36 +225,36 @@ GDS at eight jobs. The items that had ended 78 minutes in (the rows that then st
 ``signoff/pending`` are why some passing items show FAIL: a pending row under which nothing fails
 is itself a failure, and those rows were taken out after this run):
 
-==========  ======  ==========================================================================
-Item        Status  What failed
-==========  ======  ==========================================================================
-lock        PASS
-design      PASS
-size        PASS
-bench       PASS    16 of 16
-coverage    PASS
-mutants     PASS
-antenna     FAIL    only its pending row (the kit has no antenna rules)
-structure   FAIL    only its pending row
-placement   FAIL    only its pending row
-grid        FAIL    only its pending row
-crossings   FAIL    only its pending row
-gatesim     FAIL    only its pending row; 24 of 24 runs pass on the final netlist
-power       FAIL    only its pending row
-macros      FAIL    only its pending row
-equiv       FAIL    only its pending row
-parasitics  FAIL    only its pending row
-corners     FAIL    only its pending row
-lvs         OPEN    275 shorts, VDD and VSS among them
-electrical  OPEN    slew over 0.32 ns at up to 363 pins (worst 0.40 ns at clock gate SE pins),
-                    one pin 0.6 fF over its capacitance limit
-slack       OPEN    SS setup -106.7 ps at 313 endpoints; hold -22.1 ps at 136 endpoints (FF)
-ir          OPEN    VDD 2.99% against 2%
-drc         OPEN    12 of 15 rule groups, led by M4 spacing, M4 bends and V4 spacing
-rtl         OPEN    3 of 6 items, as in runs/12
-exceptions  PASS
-constrained PASS
-sdc         PASS
-clocks      OPEN    port skew of core_clk 53.2 ps at FF against 47.5 ps (13 of 257 port registers)
-==========  ======  ==========================================================================
+===========  ======  ==========================================================================
+Item         Status  What failed
+===========  ======  ==========================================================================
+lock         PASS
+design       PASS
+size         PASS
+bench        PASS    16 of 16
+coverage     PASS
+mutants      PASS
+antenna      FAIL    only its pending row (the kit has no antenna rules)
+structure    FAIL    only its pending row
+placement    FAIL    only its pending row
+grid         FAIL    only its pending row
+crossings    FAIL    only its pending row
+gatesim      FAIL    only its pending row; 24 of 24 runs pass on the final netlist
+power        FAIL    only its pending row
+macros       FAIL    only its pending row
+equiv        FAIL    only its pending row
+parasitics   FAIL    only its pending row
+corners      FAIL    only its pending row
+lvs          OPEN    275 shorts, VDD and VSS among them
+electrical   OPEN    slew over 0.32 ns at up to 363 pins (worst 0.40 ns at clock gate SE pins),
+                     one pin 0.6 fF over its capacitance limit
+slack        OPEN    SS setup -106.7 ps at 313 endpoints; hold -22.1 ps at 136 endpoints (FF)
+ir           OPEN    VDD 2.99% against 2%
+drc          OPEN    12 of 15 rule groups, led by M4 spacing, M4 bends and V4 spacing
+rtl          OPEN    3 of 6 items, as in runs/12
+exceptions   PASS
+constrained  PASS
+sdc          PASS
+clocks       OPEN    port skew of core_clk 53.2 ps at FF against 47.5 ps (13 of 257 port registers)
+===========  ======  ==========================================================================
 
