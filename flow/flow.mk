@@ -110,3 +110,34 @@ layout-picture:
 power-sources: floorplan
 	CHECK_ODB=$(FLOW_RESULTS)/2_floorplan.odb POWER_TOML=$(CURDIR)/signoff/ldpc_slice.power.toml \
 		openroad -no_init -exit flow/scripts/power_sources.tcl
+
+# Change order on the detailed route of FLOW_VARIANT in a variant of its own: repair
+# (flow/scripts/eco.tcl), detailed route (eco_route.tcl), then the flow's fill, final report and
+# GDS there. Margins in ps; the port skew bound is the fast corner's, under sign-off's 47.5 ps.
+ECO_VARIANT := $(FLOW_VARIANT)_eco
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/ldpc_slice/$(ECO_VARIANT)
+ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
+ECO_ENV = ECO_SOURCE=$(FLOW_VARIANT) ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_SETUP_MARGIN=10 \
+	ECO_HOLD_MARGIN=5 ECO_PORT_SKEW=38
+
+.PHONY: eco eco-repair eco-fanout eco-route eco-finish
+eco: route
+	$(MAKE) --no-print-directory eco-repair eco-fanout eco-route eco-finish
+
+eco-repair:
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/clock_period.txt $(ECO_RESULTS)/
+	$(ECO_ENV) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_repair
+	test -f $(ECO_RESULTS)/5_2_eco_repaired.odb
+
+eco-fanout:
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_fanout.tcl RUN_LOG_NAME_STEM=5_2_eco_fanout
+	test -f $(ECO_RESULTS)/5_2_eco_fanout.odb
+
+# iterations 0 and 1, as in the flow's own detailed route
+eco-route:
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route
+	test -f $(ECO_RESULTS)/5_2_route.odb
+
+eco-finish:
+	$(ORFS_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
