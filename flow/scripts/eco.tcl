@@ -3,6 +3,7 @@
 # are repaired. New and resized cells are legalized with every other cell locked, the global
 # route is brought up to date, and the result is 5_2_eco_repaired.odb; eco_route.tcl routes it.
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(LDPC_FLOW_DIR)/scripts/eco_place.tcl
 load_design ../$::env(ECO_SOURCE)/5_2_route.odb ../$::env(ECO_SOURCE)/5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -126,16 +127,9 @@ foreach inst [$block getInsts] {
   }
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   if {[dict get $cells_before $name] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-set_placement_padding -global -left 0 -right 0
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
+eco_legalize $locked
 puts "eco: $new_cells new cells"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 write_db $::env(RESULTS_DIR)/5_2_eco_repaired.odb

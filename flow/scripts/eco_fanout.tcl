@@ -3,6 +3,7 @@
 # estimates them from placement, left them (runs/17). Their loads are split in groups along x,
 # each behind a buffer at its centre; only the new buffers are legalized.
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(LDPC_FLOW_DIR)/scripts/eco_place.tcl
 load_design 5_2_eco_repaired.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 set group_size 8
@@ -64,16 +65,9 @@ puts "eco fanout: [llength $nets] nets, $buffers buffers"
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_se_buf_* [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-set_placement_padding -global -left 0 -right 0
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
+eco_legalize $locked
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_fanout.rpt
 write_db $::env(RESULTS_DIR)/5_2_eco_fanout.odb
