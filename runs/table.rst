@@ -53,6 +53,18 @@ Record                      Stage reached           WNS (ps)  TNS (ps)   Hold (p
                             iteration 0)
 16_route_rules              detailed route (fp4n,   -         -          -           -                7,737   42,000 with SRAMs
                             iterations 0 and 1)
+17_eco                      sign-off (fp4n,         -106.7    -8,636     -22.1 (FF)  -                6,450   26,802 (cells)
+                            routed, extracted)
+17_eco                      change order repair     +10.1     0.0        +5.0        -                -       +1,189 cells,
+                            (fp4n_eco, estimate)                                                              290 resized
+17_eco                      detailed route          -         -          -           -                53,792  +243 buffers
+                            (fp4n_eco,
+                            iteration 0)
+17_eco                      detailed route          -         -          -           -                8,213   42,146 with SRAMs
+                            (fp4n_eco, iterations
+                            0 and 1)
+17_eco                      final, extracted        -313.2    -19,812.2  -13.8       -                -       HB delay cells
+                            (fp4n_eco)                                                                        on long wires
 ==========================  ======================  ========  =========  ==========  ===============  ======  ===================
 
 (1) Not meaningful: the port budgets were not re-read after the stock clock tree step.
@@ -63,4 +75,4 @@ in one session, and hold is the worse of the two (SS in the hold paths read on t
 run 13). Runs 07 and 08 used the RTL of c526011, whose netlist lost four rotator lanes in
 synthesis (runs/09). The global route figures of runs 13 to 15 use global route parasitics after
 the hook named in each record, with no timing repair. The DRC column counts the detailed router's
-own markers.
+own markers, except for the sign-off row of run 17, which gives sign-off's routing check.

@@ -6,6 +6,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(LDPC_FLOW_DIR)/scripts/eco_place.tcl
 load_design ../$::env(ECO_SOURCE)/5_2_route.odb ../$::env(ECO_SOURCE)/5_1_grt.sdc
 set_propagated_clock [all_clocks]
+# each of the flow's stage scripts sets the dont-use list itself; the first run of this script
+# did not, and repair took the barred delay cells for long wires (runs/17)
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 proc eco_report {tag} {

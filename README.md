@@ -15,16 +15,28 @@ The design is **not signed off**. The RTL is frozen at commit 3e4cd53 on a
 sign-off gate-level runs showed that Yosys had dropped four rotator lanes of
 the earlier netlist (runs/09_rotator_synthesis.rst). The frozen RTL passes the
 gate-level runs. Its flow routes globally with no overflow after the
-project's clock tree stage (runs/14 to runs/16). The detailed route became
-feasible once the clock nets were routed without the tree builder's
-non-default rules, which drew 21 of the 30 markers of a sampled routing
-worker: its first iteration now ends in 56 minutes on fourteen threads,
-where before it had not ended after 4 h 40 min on ten
-(runs/16_route_rules.rst). The router keeps each batch of workers until the
-batch ends, about 45 GB at this size, so it needs a swap file on the 47 GB
-machine (runs/15). The flow stops the detailed route after two iterations
-(2 h 12 min), which leave 7,737 markers, and goes on to the final database
-and GDS, on which `make signoff-checks` has run (see Open items).
+project's clock tree stage (runs/14 to runs/16), and the detailed route
+became feasible once the clock nets were routed without the tree builder's
+non-default rules (runs/16_route_rules.rst). The router keeps each batch of
+workers until the batch ends, about 45 GB at this size, so it needs a swap
+file on the 47 GB machine (runs/15). The flow stops the detailed route after
+two iterations (2 h 12 min), which leave 7,737 markers, and goes on to the
+final database and GDS.
+
+`make signoff-checks` on that layout (flow variant `fp4n`) reached a verdict
+with every check run and recorded `runs/signoff.csv` (runs/17_eco.rst): 20
+checks pass, among them equivalence, gate-level runs, crossings, coverage,
+mutants, grid, power and the SDC checks; lvs, drc, routing, slack,
+electrical, clocks, ir and rtl are open with their figures in
+`signoff/pending`. The project's own checks pass.
+
+A change order on that route (`make eco`, runs/17) repaired slew, setup,
+hold and the port registers' clocks against the extracted parasitics and
+routed the block again (8,213 markers after two iterations). Extracted, its
+hold misses fell from 134 to 44 endpoints (-13.8 ps), but setup fell to
+-313.2 ps: the script did not set the flow's dont-use list, and the repair
+buffered long wires with hold delay cells. The script now sets it; the
+change order has not been run again, and it is not part of `make signoff`.
 
 The picture shows the routed layout of runs/16 (flow variant `fp4n`,
 `make layout-picture`), M2 to M7 only, since the cell layers and the M8 and
@@ -40,8 +52,8 @@ SRAMs in grey.
 | Freeze cycles per codeword | plan about 36 | 62 | `+test=workload` |
 | Testbench runs | all pass | 12 of 12, bit-exact against the model | `signoff run --only lock,design,bench` |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass; 28 of 30 and 17 of 20 | `signoff run --only coverage,mutants` on 3e4cd53 |
-| Gate-level runs | all pass | 24 of 24 on the final netlist of runs/16 | `make signoff-checks`, runs/16 |
-| Final netlist | equal to synthesis, clean structure and crossings | equiv, structure and crossings pass on the final database of runs/16 | `make signoff-checks`, runs/16 |
+| Gate-level runs | all pass | 24 of 24 on the final netlist of `fp4n` | `make signoff-checks`, runs/17 |
+| Final netlist | equal to synthesis, clean structure and crossings | equiv, structure and crossings pass on the final database of `fp4n` | `make signoff-checks`, runs/17 |
 | RTL against netlist | proved or simulated equal | fails: 1,638 registers unmatched after register merges in synthesis; no difference in a lockstep run of three tests; a trial synthesis that keeps every register leaves 6 | runs/12_rtl_check.rst |
 | Core clock | 950 ps at SS | routed and extracted: setup WNS -106.7 ps, TNS -8,645.2 ps (314 endpoints), hold -21.1 ps (134 endpoints); at global route WNS -48.6 ps, TNS -810.7 ps | `make final-timing`, runs/16_route_rules.rst |
 | Placed cells | about 50,000 | 126,033 placed (runs/11); the tree stage of runs/16 adds 3,887 gate clones, 26 enable register copies, 25 memory feed repeaters and 5,928 hold buffers | runs/11, runs/16 |
@@ -53,7 +65,7 @@ SRAMs in grey.
 | Routing | no overflow, clean detailed route | global route: 0 overflow after 11 extra iterations, 2,880,245 um; detailed route: 7,737 markers after iterations 0 and 1 (2 h 12 min, fourteen threads) | runs/16_route_rules.rst |
 | Early sign-off | PARTIAL with every judged item passing | placement, constrained, exceptions, sdc pass on 3e4cd53 | `make ci-early` |
 | Scan chains | every chain shifts | 8 of 8 chains shift on the final netlist of runs/16 | `make final-scan-sim` |
-| Sign-off | SIGNOFF PASS | not signed off: on the final database and GDS of runs/16, lvs (275 shorts), drc, slack, electrical, clocks (port skew), ir and rtl are open; the other items that ended pass | `make signoff-checks`, runs/16 |
+| Sign-off | SIGNOFF PASS | not signed off: on the final database and GDS of `fp4n`, 20 checks pass; lvs (275 shorts), drc (12 of 15 rule groups), routing (6,450 rule markers, 500 shorts, no open), slack, electrical (slew at 363 pins), clocks (port skew 53.2 ps at FF), ir and rtl are open; the verdict was FAIL on the record item alone, whose pending row had become stale | `make signoff-checks`, runs/17 |
 
 Figures come from the runs named. Those of runs/16 come from the flow of
 commit a560a91 with the route settings of 5abfae2 on the synthesis,
@@ -90,6 +102,7 @@ views are typical only, so every timing and IR figure is an estimate.
 | `make ci-flow` | synthesis, floorplan and global placement, with the flow's constraint, macro and supply checks |
 | `make ci` | the continuous-integration run: the three above, `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --early` on the placed database and the floorplan and scan check |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow through detailed placement, the project's clock tree stage, global route, detailed route and the final database and GDS; `make route` stops unless memory and swap together reach 56 GB |
+| `make eco` | change order on the detailed route, in the flow variant `FLOW_VARIANT_eco`: repair on the extracted route with port registers moved up their clock branch (`eco-repair`), scan enable nets at clock gates split (`eco-fanout`), detailed route again (`eco-route`), fill, final report and GDS (`eco-finish`); not yet part of `make signoff` (runs/17) |
 | `make final-timing` | setup and hold of the final database with its extracted parasitics read for each corner, grouped by endpoint pin and start |
 | `make tile-density` | cell area and pins in tiles of 10 um on the tree database |
 | `make layout-picture` | renders the final GDS in the platform's layer colours to `doc/images/layout.png` |
@@ -110,11 +123,12 @@ with `fallocate -l 64G /var/cache/swapfile`, `chmod 600`, `mkswap` and
 
 Open items with their figures are listed in `signoff/pending`. The main ones:
 
-- Sign-off: on the final database and GDS of runs/16, lvs finds 275 shorts
-  and drc fails 12 of 15 rule groups where the route stopped, slack,
+- Sign-off: on the final database and GDS of `fp4n` (runs/17), lvs finds
+  275 shorts, drc fails 12 of 15 rule groups and sign-off's routing check
+  finds 6,450 rule markers and 500 shorts where the route stopped; slack,
   electrical (slew at the clock gates' SE pins), clocks (port skew 53.2 ps
-  at FF), IR (VDD 2.99%) and rtl are open; the run had not ended when this was written, so `runs/signoff.csv`
-  is not yet recorded.
+  at FF), IR (VDD 2.99%) and rtl are open. `runs/signoff.csv` records that
+  run.
 - Detailed routing is not clean. The flow stops the router after iterations
   0 and 1, each about an hour at this size, and leaves 7,737 markers in the
   layout, led by end-of-line keep-out on M2 (2,445) and metal spacing on M3
