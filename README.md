@@ -68,7 +68,7 @@ SRAMs in grey.
 | Sign-off | SIGNOFF PASS | not signed off: on the final database and GDS of `fp4n`, 20 checks pass; lvs (275 shorts), drc (12 of 15 rule groups), routing (6,450 rule markers, 500 shorts, no open), slack, electrical (slew at 363 pins), clocks (port skew 53.2 ps at FF), ir and rtl are open; the verdict was FAIL on the record item alone, whose pending row had become stale | `make signoff-checks`, runs/17 |
 
 Figures come from the runs named. The sign-off figures of runs/17 come from the
-layout of runs/16 judged at commit 7b87245, and those of the change order
+layout of runs/16 judged at commit cc00880 (recorded in 7b87245), and those of the change order
 from the scripts of 7b87245, before the dont-use fix of 1be1b16. Those of runs/16 come from the flow of
 commit a560a91 with the route settings of 5abfae2 on the synthesis,
 floorplan and first placement of runs/15 (flow variants `fp4`, `fp4g` and
