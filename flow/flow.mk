@@ -124,20 +124,29 @@ ECO_ENV = ECO_SOURCE=$(FLOW_VARIANT) ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_SE
 eco: route
 	$(MAKE) --no-print-directory eco-repair eco-fanout eco-route eco-finish
 
+# each step runs again only when the content of its inputs or its command changes
+ECO_STEP = flow/scripts/run_if_changed.sh
+ECO_SCRIPTS = flow/scripts
+ECO_SOURCE_FILES = $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/1_2_yosys.v
+
 eco-repair:
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/clock_period.txt $(ECO_RESULTS)/
-	$(ECO_ENV) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_repair
-	test -f $(ECO_RESULTS)/5_2_eco_repaired.odb
+	$(ECO_STEP) $(ECO_RESULTS)/5_2_eco_repaired.sha $(ECO_RESULTS)/5_2_eco_repaired.odb \
+		$(ECO_SOURCE_FILES) $(ECO_SCRIPTS)/eco.tcl $(ECO_SCRIPTS)/eco_place.tcl -- \
+		env $(ECO_ENV) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_repair
 
 eco-fanout:
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_fanout.tcl RUN_LOG_NAME_STEM=5_2_eco_fanout
-	test -f $(ECO_RESULTS)/5_2_eco_fanout.odb
+	$(ECO_STEP) $(ECO_RESULTS)/5_2_eco_fanout.sha $(ECO_RESULTS)/5_2_eco_fanout.odb \
+		$(ECO_RESULTS)/5_2_eco_repaired.odb $(ECO_SCRIPTS)/eco_fanout.tcl $(ECO_SCRIPTS)/eco_place.tcl -- \
+		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_fanout.tcl RUN_LOG_NAME_STEM=5_2_eco_fanout
 
 # iterations 0 and 1, as in the flow's own detailed route
 eco-route:
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route
-	test -f $(ECO_RESULTS)/5_2_route.odb
+	$(ECO_STEP) $(ECO_RESULTS)/5_2_route.sha $(ECO_RESULTS)/5_2_route.odb \
+		$(ECO_RESULTS)/5_2_eco_fanout.odb $(ECO_SCRIPTS)/eco_route.tcl -- \
+		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route
 
 eco-finish:
-	$(ORFS_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	$(ECO_STEP) $(ECO_RESULTS)/6_final.sha $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/5_2_route.odb -- \
+		$(ORFS_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds

@@ -8,9 +8,10 @@ SIGNOFF_STEPS ?= signoff-run final-scan-sim final-xcheck slvt-share final-two-mi
 .PHONY: signoff signoff-checks signoff-run final-scan-sim final-xcheck final-xcheck-broken \
 	slvt-share slvt-share-test final-two-min two-min-exception-test final-check-floorplan
 
+# the change order's variant is the one signed off
 signoff:
-	$(MAKE) --no-print-directory final
-	$(MAKE) --no-print-directory signoff-checks
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory signoff-checks FLOW_VARIANT=$(ECO_VARIANT)
 
 # Every step runs, side by side, each with its log under FINAL_WORK; the last line counts the
 # failures.
