@@ -22,6 +22,7 @@ CHECK_FLOORPLAN = openroad -python -exit flow/scripts/check_floorplan.py --floor
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(strip $(1)) RUN_LOG_NAME_STEM=$(strip $(2))
 
 .PHONY: synth floorplan place cts grt route final ci-flow early check-floorplan check-floorplan-test ir flow-clean layout-picture \
+	rail-check rail-check-test \
 	tile-density final-timing
 
 synth:
@@ -74,6 +75,20 @@ check-floorplan-test: place
 	! $(CHECK_FLOORPLAN) $(FLOW_WORK)/moved_pin.odb > $(FLOW_LOGS)/check_floorplan_test.log
 	grep -q "FAIL: pin llr_valid is on the north edge, not the west edge" $(FLOW_LOGS)/check_floorplan_test.log
 	@echo "check-floorplan rejected the moved pin"
+
+# every row's rails reach the straps within 6 um (a strap pitch is 5.4 um)
+RAIL_CHECK = RAIL_MAX_GAP=6.0 openroad -no_init -exit flow/scripts/rail_check.tcl
+rail-check: floorplan
+	CHECK_ODB=$(FLOW_RESULTS)/2_floorplan.odb $(RAIL_CHECK)
+
+# The check must find the rail whose vias were taken off over 20 um.
+rail-check-test: floorplan
+	CHECK_ODB=$(FLOW_RESULTS)/2_floorplan.odb BROKEN_ODB=$(FLOW_WORK)/broken_rail.odb \
+		openroad -no_init -exit flow/scripts/rail_break.tcl
+	! CHECK_ODB=$(FLOW_WORK)/broken_rail.odb $(RAIL_CHECK) > $(FLOW_LOGS)/rail_check_test.log
+	grep -q "^FAIL: row .* rail at y .*: no via from" $(FLOW_LOGS)/rail_check_test.log
+	rm -f $(FLOW_WORK)/broken_rail.odb
+	@echo "rail-check found the broken rail"
 
 ir: place
 	CHECK_ODB=$(PLACED_ODB) IR_DIR=$(FLOW_REPORTS)/ir $(call ORFS_RUN, flow/scripts/static_ir.tcl, 3_ir)

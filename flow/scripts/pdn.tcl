@@ -40,7 +40,7 @@ foreach blockage [$block getBlockages] {
 }
 
 # SRAMs: supply pins on M4, joined to M5 straps of their own
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeram_256x128} -halo {2.0 2.0 2.0 2.0}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeram_256x128} -halo {2.0 1.8}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
