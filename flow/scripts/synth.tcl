@@ -15,7 +15,16 @@ foreach unit [split [string trim $units] "\n"] {
 # generic synthesis
 scratchpad -set flatten.separator $::env(SYNTH_HIER_SEPARATOR)
 set synth_args [list {*}$::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -flatten -top $top -run :fine {*}$synth_args
+synth -flatten -top $top -run :coarse {*}$synth_args
+
+# one flip-flop for every register bit of the RTL
+# Registers are split into bits before wreduce and kept to the end of synthesis, so that neither
+# wreduce nor opt_merge folds equal registers together. -nordff keeps memory_dff from pulling
+# registers into the table ROMs, where memory_map rebuilds them without a name (runs/12).
+yosys proc
+simplemap t:\$dff t:\$adff t:\$dffsr t:\$aldff
+setattr -set keep 1 t:\$_*DFF*
+synth -flatten -top $top -run coarse:fine -nordff {*}$synth_args
 synth -top $top -run fine: {*}$synth_args
 chformal -remove
 delete t:\$print
@@ -59,6 +68,7 @@ foreach gate [split [string trim $inserted] "\n"] {
 }
 yosys cd
 setattr -unset ldpc_rtl_gate
+setattr -unset keep
 
 tee -o $::env(REPORTS_DIR)/synth_check.txt check
 tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
