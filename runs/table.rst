@@ -65,6 +65,15 @@ Record                      Stage reached           WNS (ps)  TNS (ps)   Hold (p
                             0 and 1)
 17_eco                      final, extracted        -313.2    -19,812.2  -13.8       -                -       HB delay cells
                             (fp4n_eco)                                                                        on long wires
+18_eco_rerun                change order repair     +10.2     0.0        +5.0        -                -       +1,491 cells,
+                            (fp4n_eco, estimate)                                                              249 resized
+18_eco_rerun                scan enable trees       -         -          -           -                -       +1,496 buffers
+                            (fp4n_eco)
+18_eco_rerun                detailed route          -         -          -           -                8,337   42,322 with SRAMs
+                            (fp4n_eco, iterations
+                            0 and 1)
+18_eco_rerun                final, extracted        -155.0    -4,429.4   -12.3       -                -       158,966 cells
+                            (fp4n_eco)
 ==========================  ======================  ========  =========  ==========  ===============  ======  ===================
 
 (1) Not meaningful: the port budgets were not re-read after the stock clock tree step.

@@ -1,5 +1,6 @@
 # The M2 to M3 vias of one rail taken off over 20 um in the middle of the core, written to
 # BROKEN_ODB for the rail check's own test.
+source [file join [file dirname [info script]] rail_vias.tcl]
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -8,19 +9,11 @@ set x_high [expr {$x_low + [ord::microns_to_dbu 20]}]
 set rail_y [[lindex [$block getRows] [expr {[llength [$block getRows]] / 2}]] getBBox]
 set rail_y [$rail_y yMin]
 set doomed {}
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia]} continue
-      set via [$box getTechVia]
-      if {$via eq "NULL"} { set via [$box getBlockVia] }
-      if {[[$via getBottomLayer] getName] ne "M2"} continue
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {abs($y - $rail_y) <= 10 && $x >= $x_low && $x <= $x_high} {
-        lappend doomed $box
-      }
-    }
+foreach box [rail_vias $block] {
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {abs($y - $rail_y) <= 10 && $x >= $x_low && $x <= $x_high} {
+    lappend doomed $box
   }
 }
 foreach box $doomed {

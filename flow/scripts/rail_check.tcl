@@ -2,28 +2,21 @@
 # the gap between M2 to M3 vias, and from a row end to the first via, is at most RAIL_MAX_GAP um.
 # Parts of rows under a placement blockage are left out. A rail that the grid skipped is fed along
 # M1 and M2 from its neighbours only, and sign-off's drop analysis puts the worst cell there.
+source [file join [file dirname [info script]] rail_vias.tcl]
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set max_gap [ord::microns_to_dbu $::env(RAIL_MAX_GAP)]
 
 # via centres by rail height
-set vias [dict create]
 foreach net_name {VDD VSS} {
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} {
+  if {[$block findNet $net_name] eq "NULL"} {
     puts "FAIL: no net $net_name"
     exit 1
   }
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia]} continue
-      set via [$box getTechVia]
-      if {$via eq "NULL"} { set via [$box getBlockVia] }
-      if {[[$via getBottomLayer] getName] ne "M2"} continue
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      dict lappend vias $y [expr {([$box xMin] + [$box xMax]) / 2}]
-    }
-  }
+}
+set vias [dict create]
+foreach box [rail_vias $block] {
+  dict lappend vias [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 if {![dict size $vias]} {
   puts "FAIL: no M2 to M3 via on VDD or VSS"

@@ -30,19 +30,32 @@ mutants, grid, power and the SDC checks; lvs, drc, routing, slack,
 electrical, clocks, ir and rtl are open with their figures in
 `signoff/pending`. The project's own checks pass.
 
-A change order on that route (`make eco`, runs/17) repaired slew, setup,
-hold and the port registers' clocks against the extracted parasitics and
-routed the block again (8,213 markers after two iterations). Extracted, its
-hold misses fell from 134 to 44 endpoints (-13.8 ps), but setup fell to
--313.2 ps: the script did not set the flow's dont-use list, and the repair
-buffered long wires with hold delay cells. The script now sets it; the
-change order has not been run again, and it is not part of `make signoff`.
+A change order on that route (`make eco`) repairs slew, setup, hold and the
+port registers' clocks against the extracted parasitics, rebuilds the scan
+enable nets at the clock gates as buffer trees by length, and routes the
+block again; `make signoff` now signs off its flow variant. Its second run
+(`fp4n_eco`, runs/18_eco_rerun.rst) routed with 8,337 markers after two
+iterations. Extracted, setup TNS fell from -8,645.2 to -4,429.4 ps and the
+failing endpoints from 314 to 152, but the worst setup path is -155.0 ps
+(-106.7 before), through a small buffer that the repair put on a long wire
+while it judged new nets without wire; hold is -12.3 ps at 63 endpoints
+(sign-off: -14.4 ps at 64).
+A partial sign-off run on it (runs/18) passes structure, placement,
+equivalence, power, parasitics and corners; slack, electrical (8 pins over
+the slew limit, from 363) and drc are open, and clocks, lvs and the rest
+were not judged before the run was stopped at the close.
 
-The picture shows the routed layout of runs/16 (flow variant `fp4n`,
-`make layout-picture`), M2 to M7 only, since the cell layers and the M8 and
-M9 supply straps cover the whole block. `doc/images/placement.png` shows the
-placed registers of the frozen RTL (runs/11) coloured by unit and the ten
-SRAMs in grey.
+Two changes wait for the next full rebuild (runs/18): the memory grid's
+halo, which gives the rails just above the six 64x256 memories the vias to
+M5 that they lacked (the whole IR miss sits on those rails; elsewhere VDD
+drops 1.1%), and the register-name synthesis change of runs/12, which took
+the rtl check from 1,638 unmatched registers to 6.
+
+The picture shows the routed layout of the change order (flow variant
+`fp4n_eco`, runs/18, `make layout-picture`), M2 to M7 only, since the cell
+layers and the M8 and M9 supply straps cover the whole block.
+`doc/images/placement.png` shows the placed registers of the frozen RTL
+(runs/11) coloured by unit and the ten SRAMs in grey.
 
 ## Targets and results
 
@@ -54,20 +67,20 @@ SRAMs in grey.
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass; 28 of 30 and 17 of 20 | `signoff run --only coverage,mutants` on 3e4cd53 |
 | Gate-level runs | all pass | 24 of 24 on the final netlist of `fp4n` | `make signoff-checks`, runs/17 |
 | Final netlist | equal to synthesis, clean structure and crossings | equiv, structure and crossings pass on the final database of `fp4n` | `make signoff-checks`, runs/17 |
-| RTL against netlist | proved or simulated equal | fails: 1,638 registers unmatched after register merges in synthesis; no difference in a lockstep run of three tests; a trial synthesis that keeps every register leaves 6 | runs/12_rtl_check.rst |
-| Core clock | 950 ps at SS | routed and extracted: setup WNS -106.7 ps, TNS -8,645.2 ps (314 endpoints), hold -21.1 ps (134 endpoints); at global route WNS -48.6 ps, TNS -810.7 ps | `make final-timing`, runs/16_route_rules.rst |
-| Placed cells | about 50,000 | 126,033 placed (runs/11); the tree stage of runs/16 adds 3,887 gate clones, 26 enable register copies, 25 memory feed repeaters and 5,928 hold buffers | runs/11, runs/16 |
+| RTL against netlist | proved or simulated equal | fails: 1,638 registers unmatched after register merges in synthesis; no difference in a lockstep run of three tests; a trial synthesis that keeps every register leaves 6; that change is in the flow and waits for the next rebuild | runs/12, runs/18 |
+| Core clock | 950 ps at SS | change order `fp4n_eco`, routed and extracted: setup WNS -155.0 ps, TNS -4,429.4 ps (152 endpoints), hold -12.3 ps (63 endpoints); before it (`fp4n`): -106.7 ps, -8,645.2 ps (314), hold -21.1 ps (134) | `make final-timing`, runs/16, runs/18 |
+| Placed cells | about 50,000 | 126,033 placed (runs/11); the tree stage of runs/16 adds 3,887 gate clones, 26 enable register copies, 25 memory feed repeaters and 5,928 hold buffers; the change order of runs/18 adds 2,987 (158,966 standard cells) | runs/11, runs/16, runs/18 |
 | Utilization at floorplan | 46% | 46% | runs/10_rtl_freeze.rst |
 | Outline | aspect at most 1.25 | 278.1 x 278.1 um | flow/config.mk |
 | SLVT share | at most 35% | 9.0% of 155,979 placed standard cells, final database | `make slvt-share`, runs/16 |
-| Static IR per rail | 2% | VDD 2.99% on the final layout at the workload's power with the plan's bump sources; VSS within | `make signoff-checks`, runs/16 |
+| Static IR per rail | 2% | VDD 2.99% on the final layout of `fp4n` at the workload's power with the plan's bump sources, all of it on six rails above the memories that had no via to M5 (1.1% elsewhere); VSS within; the grid fix waits for the next rebuild | `make signoff-checks`, runs/16, runs/18 |
 | Two-minimum loop endpoints | positive setup slack at SS, no exceptions | 768 endpoints, worst +164.0 ps on the routed, extracted layout | `make final-two-min`, runs/16 |
-| Routing | no overflow, clean detailed route | global route: 0 overflow after 11 extra iterations, 2,880,245 um; detailed route: 7,737 markers after iterations 0 and 1 (2 h 12 min, fourteen threads) | runs/16_route_rules.rst |
+| Routing | no overflow, clean detailed route | global route: 0 overflow after 11 extra iterations, 2,880,245 um; detailed route: 7,737 markers after iterations 0 and 1 (2 h 12 min, fourteen threads); change order: 8,337 (2 h 20 min) | runs/16, runs/18 |
 | Early sign-off | PARTIAL with every judged item passing | placement, constrained, exceptions, sdc pass on 3e4cd53 | `make ci-early` |
 | Scan chains | every chain shifts | 8 of 8 chains shift on the final netlist of runs/16 | `make final-scan-sim` |
-| Sign-off | SIGNOFF PASS | not signed off: on the final database and GDS of `fp4n`, 20 checks pass; lvs (275 shorts), drc (12 of 15 rule groups), routing (6,450 rule markers, 500 shorts, no open), slack, electrical (slew at 363 pins), clocks (port skew 53.2 ps at FF), ir and rtl are open; the verdict was FAIL on the record item alone, whose pending row had become stale | `make signoff-checks`, runs/17 |
+| Sign-off | SIGNOFF PASS | not signed off. Full run on `fp4n` (runs/17): 20 checks pass; lvs (275 shorts), drc (12 of 15 rule groups), routing (6,450 rule markers, 500 shorts, no open), slack, electrical (363 pins), clocks (port skew 53.2 ps at FF), ir and rtl open. Partial run on the change order `fp4n_eco` (runs/18): structure, placement, equiv, power, parasitics, corners pass; slack (-155.0 ps, hold -14.4 ps), electrical (8 pins, worst 0.334 ns) and drc (11 of 14 rule items) open; clocks, lvs and the rest not judged | `make signoff-checks`, runs/17; `signoff run --only`, runs/18 |
 
-Figures come from the runs named. The sign-off figures of runs/17 come from the
+Figures come from the runs named. Those of runs/18 come from the change order scripts of b108362 on the detailed route of `fp4n` (flow variant `fp4n_eco`), and its partial sign-off ran on the tree of e4786bb; the trial floorplan of the grid fix used the flow of 8f828a1. The sign-off figures of runs/17 come from the
 layout of runs/16 judged at commit cc00880 (recorded in 7b87245), and those of the change order
 from the scripts of 7b87245, before the dont-use fix of 1be1b16. Those of runs/16 come from the flow of
 commit a560a91 with the route settings of 5abfae2 on the synthesis,
@@ -102,15 +115,16 @@ views are typical only, so every timing and IR figure is an estimate.
 | `make model` | code and schedule checks of the reference model |
 | `make test` | builds the testbench with Verilator and runs its twelve runs |
 | `make ci-flow` | synthesis, floorplan and global placement, with the flow's constraint, macro and supply checks |
-| `make ci` | the continuous-integration run: the three above, `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --early` on the placed database and the floorplan and scan check |
+| `make ci` | the continuous-integration run: the three above, the rail check and its test, `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --early` on the placed database and the floorplan and scan check |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow through detailed placement, the project's clock tree stage, global route, detailed route and the final database and GDS; `make route` stops unless memory and swap together reach 56 GB |
-| `make eco` | change order on the detailed route, in the flow variant `FLOW_VARIANT_eco`: repair on the extracted route with port registers moved up their clock branch (`eco-repair`), scan enable nets at clock gates split (`eco-fanout`), detailed route again (`eco-route`), fill, final report and GDS (`eco-finish`); not yet part of `make signoff` (runs/17) |
+| `make eco` | change order on the detailed route, in the flow variant `FLOW_VARIANT_eco`: repair on the extracted route with port registers moved up their clock branch (`eco-repair`), scan enable nets at clock gates rebuilt as buffer trees by length (`eco-fanout`), detailed route again (`eco-route`), fill, final report and GDS (`eco-finish`); each step runs again only when the content of its inputs or its command changes (runs/17, runs/18) |
 | `make final-timing` | setup and hold of the final database with its extracted parasitics read for each corner, grouped by endpoint pin and start |
 | `make tile-density` | cell area and pins in tiles of 10 um on the tree database |
 | `make layout-picture` | renders the final GDS in the platform's layer colours to `doc/images/layout.png` |
+| `make rail-check` | fails where a row's supply rail has no via to the straps over more than 6 um, on the floorplan; `make rail-check-test` shows it failing on a rail whose vias were taken off |
 | `make power-sources` | writes `signoff/ldpc_slice.power.toml`, the bump feed points for sign-off's drop analysis, from the floorplan |
 | `make scan-sim`, `make xcheck` | scan shift of the placed netlist in Verilator and the four-state reset run of the synthesized netlist in Icarus (see doc/verification.rst) |
-| `make signoff` | rebuilds the flow to GDS, then runs `make signoff-checks` |
+| `make signoff` | rebuilds the flow to the detailed route, runs `make eco`, then `make signoff-checks` on the change order's variant |
 | `make signoff-checks` | `signoff run --record` (with `-D variant=` the flow variant) and the project's own checks on the final layout: scan shift, four-state reset, SLVT share, two-minimum loop report and floorplan check (see doc/verification.rst) |
 
 The test command is `make ci` (`.ci/run` calls it step by step). It needs the
@@ -125,25 +139,27 @@ with `fallocate -l 64G /var/cache/swapfile`, `chmod 600`, `mkswap` and
 
 Open items with their figures are listed in `signoff/pending`. The main ones:
 
-- Sign-off: on the final database and GDS of `fp4n` (runs/17), lvs finds
-  275 shorts, drc fails 12 of 15 rule groups and sign-off's routing check
-  finds 6,450 rule markers and 500 shorts where the route stopped; slack,
-  electrical (slew at the clock gates' SE pins), clocks (port skew 53.2 ps
-  at FF), IR (VDD 2.99%) and rtl are open. `runs/signoff.csv` records that
-  run.
-- Detailed routing is not clean. The flow stops the router after iterations
-  0 and 1, each about an hour at this size, and leaves 7,737 markers in the
-  layout, led by end-of-line keep-out on M2 (2,445) and metal spacing on M3
-  (1,265). More iterations, or a repair pass on the routed database, need a
-  session of their own (runs/16).
-- Timing: on the routed, extracted layout setup misses by 106.7 ps (TNS
-  -8,645.2 ps, 314 endpoints) and hold by 21.1 ps (134 endpoints). Timing
-  repair at global route is skipped because it took over an hour (runs/13).
-  Two thirds of the setup misses start at the read pointers of the Q
-  buffers (runs/16). A hold pass at global route took 48 minutes of
-  incremental routing and cost 240 ps of setup, and was taken out (runs/14).
-- `signoff run --only rtl` fails on registers that Yosys merged; the
-  synthesis change that fixes most of it waits for the next full rebuild
-  (runs/12).
-- The cell count is about 2.5 times the planned 50,000. Static IR meets 2%
-  at placement only as a vectorless estimate.
+- Sign-off: the full run on `fp4n` (runs/17) found lvs (275 shorts), drc,
+  routing (6,450 rule markers, 500 shorts), slack, electrical, clocks, IR
+  and rtl open; `runs/signoff.csv` records that run. On the change order
+  `fp4n_eco` only part of sign-off has run (runs/18): slack, electrical
+  and drc are open there, and clocks, lvs, routing and the rest were not
+  judged.
+- Timing on `fp4n_eco`, routed and extracted: setup -155.0 ps (TNS
+  -4,429.4 ps, 152 endpoints, three quarters from the Q buffer read
+  pointers), hold -14.4 ps at FF (64 endpoints). The worst setup path runs
+  through a buffer that the change order's repair sized without its wire;
+  new nets of the repair need a wire estimate, or a second round of repair
+  on the extracted result.
+- Detailed routing is not clean. The flow and the change order stop the
+  router after iterations 0 and 1 (about 2 h 20 min on fourteen threads),
+  which leave about 8,000 markers (8,337 in `fp4n_eco`), led by end-of-line
+  keep-out on M2 and metal spacing on M3. More iterations need a session of
+  their own.
+- The grid fix for IR and the register-name synthesis change for rtl are in
+  the flow, and reach sign-off only with the next full rebuild (runs/18).
+  The flow to GDS takes over 6 hours here, the change order about 3 and
+  sign-off nearly 3, so `make signoff` from a clean checkout spans sessions;
+  make picks up at the last stage written.
+- The cell count is about three times the planned 50,000 (158,966 standard
+  cells in `fp4n_eco`).
