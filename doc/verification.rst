@@ -535,8 +535,9 @@ The netlist simulations do not check the following:
 Sign-off
 --------
 
-``make signoff`` rebuilds the flow to GDS with ``make final`` and then runs
-``make signoff-checks``, whose steps are listed below. Every step runs even
+``make signoff`` rebuilds the flow to the detailed route, runs the change
+order (``make eco``) and then runs ``make signoff-checks`` on the change
+order's flow variant, whose steps are listed below. Every step runs even
 when an earlier one failed, and the target fails at the end when any step
 failed. A failed rebuild stops the target before the steps, because they would
 judge an older layout. ``make signoff-checks`` alone runs the steps on the
@@ -578,6 +579,16 @@ The outputs go to ``build/final_checks/`` (``FINAL_WORK``). ``SIGNOFF_STEPS``
 narrows the list, as in ``make signoff-checks SIGNOFF_STEPS=slvt-share``. The
 scan step takes about 17 minutes, most of it in Verilator.
 ``make final-xcheck-broken`` runs ``xcheck-broken`` on the final netlist.
+
+Rail check
+^^^^^^^^^^
+
+``make rail-check`` reads the floorplan database and fails where a row's
+supply rail has no M2 to M3 via over more than 6 um (``RAIL_MAX_GAP``; the M5
+strap pitch is 5.4 um), from a row end or between vias. Parts of rows under a
+hard placement blockage are left out. It runs in CI after the flow step.
+``make rail-check-test`` takes the vias of one rail off over 20 um in a copy
+of the floorplan and passes only when the check then fails on that rail.
 
 SLVT share
 ^^^^^^^^^^
