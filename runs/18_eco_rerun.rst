@@ -188,8 +188,10 @@ parasitics      PASS    4,578
 slack           OPEN    4,585      SS setup -155.0 ps at 152 of 63,380 endpoints (4.429 ns in
                                    all); FF hold -14.4 ps at 64 endpoints
 corners         PASS    4,585
-clocks          -       -          stopped at the close in its audit runs (shift SS), no result
-lvs, macros     -       -          not started when the run was stopped
+clocks          OPEN    6,409      port skew passes; clock slew 245.4 ps against 60 ps at TT at
+                                   13 of 28,627 clock pins, the moved port registers' CLK pins
+macros          PASS    6,414
+lvs             -       -          not finished when the run was stopped to land
 ==============  ======  =========  ===========================================================
 
 Against the full sign-off of ``fp4n`` (runs/17): slew misses fell from 363 pins (worst 0.40 ns)
@@ -201,11 +203,18 @@ nets whose loads are SE pins and buffers. The worst hold path runs from ``llr_st
 earlier; the repair timed it on the clock net's parasitics as extracted before the move, which
 have no node for the new pin.
 
+The move of the port registers brought the port skew under its bound, but it hung 13 clock pins
+on the input net of their leaf buffers, which the router then wired as an ordinary net: those
+pins slew at up to 245.4 ps against the clock limit of 60 ps. The next change order should give
+them a clock buffer of their own on the branch above, placed among them.
+
 Open after this run
 -------------------
 
 - New nets of the repair need a wire estimate, or a second round of repair on the extracted
   result; the worst setup path of this run is such a net.
+- The moved port registers need a clock buffer of their own instead of the leaf buffer's input
+  net.
 - Scan enable trees should follow the fanout cone of ``scan_en`` through buffers and inverters,
   not the load types of each net.
 - The router stops after two iterations; drc, lvs and routing stay open.
