@@ -144,7 +144,7 @@ Open items with their figures are listed in `signoff/pending`. The main ones:
 - Sign-off: the full run on `fp4n` (runs/17) found lvs (275 shorts), drc,
   routing (6,450 rule markers, 500 shorts), slack, electrical, clocks, IR
   and rtl open; `runs/signoff.csv` records that run. On the change order
-  `fp4n_eco` only part of sign-off has run (runs/18): slack, electrical
+  `fp4n_eco` only part of sign-off has run (runs/18): slack, electrical,
   drc and clocks (clock slew at the 13 moved port registers) are open there,
   and lvs, routing and the rest were not judged.
 - Timing on `fp4n_eco`, routed and extracted: setup -155.0 ps (TNS
