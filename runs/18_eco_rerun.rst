@@ -170,8 +170,9 @@ Sign-off of the change order, in part
 ``signoff run signoff/ldpc_slice.toml --only
 parasitics,corners,slack,electrical,clocks,placement,power,drc,lvs,equiv,structure,macros -j 6
 -D variant=fp4n_eco`` with its own ``--out``, beside a clean-checkout CI run for its first half
-hour. The routing check (1 h 15 min in runs/17) and the rest were not run, so there is no verdict
-and ``runs/signoff.csv`` still records ``fp4n``.
+hour. It printed SIGNOFF PARTIAL (7 passed; drc, lvs, slack, clocks, electrical open). The
+routing check (1 h 15 min in runs/17) and the rest were not run, so there is no full verdict, and
+``runs/signoff.csv`` still records ``fp4n``.
 
 ==============  ======  =========  ===========================================================
 Check           Result  Time (s)   Figure or first miss
@@ -181,7 +182,7 @@ placement       PASS    150
 equiv           PASS    408        compared with scan_en and test_mode at 0
 drc             OPEN    3,297      11 of 14 rule items fail: M4 spacing (58, 72), M4 bends
                                    (58), V4 spacing (49) and fewer on M3, M5, M6, V3, V5
-power           PASS    4,061
+power           PASS    4,061      181.2 mW
 electrical      OPEN    4,573      slew at 8 pins at FF, 3 at TT, none at SS; worst
                                    wire32603/A 0.334 ns; no capacitance miss
 parasitics      PASS    4,578
@@ -191,7 +192,7 @@ corners         PASS    4,585
 clocks          OPEN    6,409      port skew passes; clock slew 245.4 ps against 60 ps at TT at
                                    13 of 28,627 clock pins, the moved port registers' CLK pins
 macros          PASS    6,414
-lvs             -       -          not finished when the run was stopped to land
+lvs             OPEN    6,632      294 shorts (fp4n: 275), among them VDD to VSS
 ==============  ======  =========  ===========================================================
 
 Against the full sign-off of ``fp4n`` (runs/17): slew misses fell from 363 pins (worst 0.40 ns)

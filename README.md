@@ -44,8 +44,8 @@ A partial sign-off run on it (runs/18) passes structure, placement,
 equivalence, power, parasitics, corners and macros; slack, electrical (8
 pins over the slew limit, from 363), drc and clocks are open. Port skew now
 passes, but the 13 port registers that the change order moved onto their
-leaf buffers' input nets see a clock slew of 245 ps against 60 ps. lvs and
-the rest were not judged before the run was stopped to land.
+leaf buffers' input nets see a clock slew of 245 ps against 60 ps. lvs
+finds 294 shorts (275 in `fp4n`); routing and the rest were not run.
 
 Two changes wait for the next full rebuild (runs/18): the memory grid's
 halo, which gives the rails just above the six 64x256 memories the vias to
@@ -80,7 +80,7 @@ layers and the M8 and M9 supply straps cover the whole block.
 | Routing | no overflow, clean detailed route | global route: 0 overflow after 11 extra iterations, 2,880,245 um; detailed route: 7,737 markers after iterations 0 and 1 (2 h 12 min, fourteen threads); change order: 8,337 (2 h 20 min) | runs/16, runs/18 |
 | Early sign-off | PARTIAL with every judged item passing | placement, constrained, exceptions, sdc pass on 3e4cd53 | `make ci-early` |
 | Scan chains | every chain shifts | 8 of 8 chains shift on the final netlist of runs/16 | `make final-scan-sim` |
-| Sign-off | SIGNOFF PASS | not signed off. Full run on `fp4n` (runs/17): 20 checks pass; lvs (275 shorts), drc (12 of 15 rule groups), routing (6,450 rule markers, 500 shorts, no open), slack, electrical (363 pins), clocks (port skew 53.2 ps at FF), ir and rtl open. Partial run on the change order `fp4n_eco` (runs/18): structure, placement, equiv, power, parasitics, corners pass, macros pass; slack (-155.0 ps, hold -14.4 ps), electrical (8 pins, worst 0.334 ns), drc (11 of 14 rule items) and clocks (port skew passes, clock slew 245 ps at 13 moved port registers) open; lvs and the rest not judged | `make signoff-checks`, runs/17; `signoff run --only`, runs/18 |
+| Sign-off | SIGNOFF PASS | not signed off. Full run on `fp4n` (runs/17): 20 checks pass; lvs (275 shorts), drc (12 of 15 rule groups), routing (6,450 rule markers, 500 shorts, no open), slack, electrical (363 pins), clocks (port skew 53.2 ps at FF), ir and rtl open. Partial run on the change order `fp4n_eco` (runs/18): SIGNOFF PARTIAL: structure, placement, equiv, power, parasitics, corners and macros pass; slack (-155.0 ps, hold -14.4 ps), electrical (8 pins, worst 0.334 ns), drc (11 of 14 rule items), clocks (port skew passes, clock slew 245 ps at 13 moved port registers) and lvs (294 shorts) open; routing and the rest not run | `make signoff-checks`, runs/17; `signoff run --only`, runs/18 |
 
 Figures come from the runs named. Those of runs/18 come from the change order scripts of b108362 on the detailed route of `fp4n` (flow variant `fp4n_eco`), and its partial sign-off ran on the tree of e4786bb; the trial floorplan of the grid fix used the flow of 8f828a1. The sign-off figures of runs/17 come from the
 layout of runs/16 judged at commit cc00880 (recorded in 7b87245), and those of the change order
@@ -145,8 +145,8 @@ Open items with their figures are listed in `signoff/pending`. The main ones:
   routing (6,450 rule markers, 500 shorts), slack, electrical, clocks, IR
   and rtl open; `runs/signoff.csv` records that run. On the change order
   `fp4n_eco` only part of sign-off has run (runs/18): slack, electrical,
-  drc and clocks (clock slew at the 13 moved port registers) are open there,
-  and lvs, routing and the rest were not judged.
+  drc, lvs (294 shorts) and clocks (clock slew at the 13 moved port
+  registers) are open there, and routing and the rest were not run.
 - Timing on `fp4n_eco`, routed and extracted: setup -155.0 ps (TNS
   -4,429.4 ps, 152 endpoints, three quarters from the Q buffer read
   pointers), hold -14.4 ps at FF (64 endpoints). The worst setup path runs
