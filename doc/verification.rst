@@ -590,6 +590,19 @@ hard placement blockage are left out. It runs in CI after the flow step.
 ``make rail-check-test`` takes the vias of one rail off over 20 um in a copy
 of the floorplan and passes only when the check then fails on that rail.
 
+Flow tools
+^^^^^^^^^^
+
+``make flow-tools-test`` (in CI) runs ``tests/flow_tools_test.py`` on two
+small SPEF files in ``tests/cases/spef``. ``spef_merge.py`` must keep the
+extracted section of the unchanged net, ground its coupling to the changed
+net, take the changed and the new net from the estimate in the extracted
+file's units (femtofarads and kilohms to picofarads and ohms), and reject an
+extracted file cut off inside a net. ``source_times.py`` must give a file of
+unchanged content its recorded time back and leave a file of new content at
+its own time. Taking out the unit scaling or the restored time makes the
+test fail (run once by hand).
+
 SLVT share
 ^^^^^^^^^^
 

@@ -23,10 +23,13 @@ ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(strip $(1)) RUN_LOG_NAME_STEM=$(st
 
 .PHONY: synth floorplan place cts grt route final ci-flow early check-floorplan check-floorplan-test ir flow-clean layout-picture \
 	rail-check rail-check-test \
-	tile-density final-timing
+	tile-density final-timing flow-tools-test
 
+# A stage is rebuilt when the content of its inputs changes: each source file gets back the time
+# at which the build first saw its content, whatever the checkout's dates.
 synth:
 	@test -n "$(FLOW_VERILOG)" || { echo "design.json lists no files"; exit 1; }
+	$(PYTHON) flow/scripts/source_times.py $(FLOW_WORK)/source_times.json
 	$(ORFS) synth
 	$(PYTHON) flow/scripts/unit_cells.py $(FLOW_REPORTS)/synth_units.txt > $(FLOW_REPORTS)/synth_units.rst
 	@cat $(FLOW_REPORTS)/synth_units.rst
@@ -126,9 +129,14 @@ power-sources: floorplan
 	CHECK_ODB=$(FLOW_RESULTS)/2_floorplan.odb POWER_TOML=$(CURDIR)/signoff/ldpc_slice.power.toml \
 		openroad -no_init -exit flow/scripts/power_sources.tcl
 
-# Change order on the detailed route of FLOW_VARIANT in a variant of its own: repair
-# (flow/scripts/eco.tcl), detailed route (eco_route.tcl), then the flow's fill, final report and
-# GDS there. Margins in ps; the port skew bound is the fast corner's, under sign-off's 47.5 ps.
+# the change order's SPEF merge and the source times, each also on a bad input
+flow-tools-test:
+	$(PYTHON) tests/flow_tools_test.py
+
+# Change order on the detailed route of FLOW_VARIANT in a variant of its own: two rounds of repair
+# (flow/scripts/eco.tcl on the extracted route, eco_second.tcl with the changed nets estimated),
+# test_mode trees (eco_fanout.tcl), detailed route (eco_route.tcl), then the flow's fill, final
+# report and GDS there. Margins in ps; the port skew bound is the fast corner's, under sign-off's 47.5 ps.
 ECO_VARIANT := $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/ldpc_slice/$(ECO_VARIANT)
 ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
@@ -147,13 +155,17 @@ ECO_SOURCE_FILES = $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_1_grt.sdc $(F
 eco-repair:
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/clock_period.txt $(ECO_RESULTS)/
-	$(ECO_STEP) $(ECO_RESULTS)/5_2_eco_repaired.sha $(ECO_RESULTS)/5_2_eco_repaired.odb \
-		$(ECO_SOURCE_FILES) $(ECO_SCRIPTS)/eco.tcl $(ECO_SCRIPTS)/eco_place.tcl -- \
+	$(ECO_STEP) $(ECO_RESULTS)/5_2_eco_first.sha $(ECO_RESULTS)/5_2_eco_first.odb \
+		$(ECO_SOURCE_FILES) $(ECO_SCRIPTS)/eco.tcl $(ECO_SCRIPTS)/eco_common.tcl -- \
 		env $(ECO_ENV) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_repair
+	$(ECO_STEP) $(ECO_RESULTS)/5_2_eco_repaired.sha $(ECO_RESULTS)/5_2_eco_repaired.odb \
+		$(ECO_RESULTS)/5_2_eco_first.odb $(ECO_SCRIPTS)/eco_second.tcl $(ECO_SCRIPTS)/eco_common.tcl \
+		$(ECO_SCRIPTS)/spef_merge.py -- \
+		env $(ECO_ENV) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_second.tcl RUN_LOG_NAME_STEM=5_2_eco_second
 
 eco-fanout:
 	$(ECO_STEP) $(ECO_RESULTS)/5_2_eco_fanout.sha $(ECO_RESULTS)/5_2_eco_fanout.odb \
-		$(ECO_RESULTS)/5_2_eco_repaired.odb $(ECO_SCRIPTS)/eco_fanout.tcl $(ECO_SCRIPTS)/eco_place.tcl -- \
+		$(ECO_RESULTS)/5_2_eco_repaired.odb $(ECO_SCRIPTS)/eco_fanout.tcl $(ECO_SCRIPTS)/eco_common.tcl -- \
 		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_fanout.tcl RUN_LOG_NAME_STEM=5_2_eco_fanout
 
 # iterations 0 and 1, as in the flow's own detailed route

@@ -21,6 +21,7 @@ step() {
 step model make model
 step signoff-function signoff run signoff/ldpc_slice.toml --only lock,design,bench,coverage,mutants -j 8
 step flow make ci-flow
+step flow-tools make flow-tools-test
 step rail-check make rail-check
 step rail-check-test make rail-check-test
 step early make ci-early

@@ -1,28 +1,16 @@
-# Change order on the detailed route of ECO_SOURCE. Against its extracted parasitics: port
-# registers clocked late are moved up their clock branch, then slew, capacitance, setup and hold
-# are repaired. New and resized cells are legalized with every other cell locked, the global
-# route is brought up to date, and the result is 5_2_eco_repaired.odb; eco_route.tcl routes it.
+# Change order on the detailed route of ECO_SOURCE, first round. Against its extracted
+# parasitics: port registers clocked late get a clock buffer above their leaf, then slew,
+# capacitance, setup and hold are repaired. New and resized cells are legalized with every other
+# cell locked and the global route is brought up to date. The result is 5_2_eco_first.odb, with
+# the estimated parasitics of the nets that changed; eco_second.tcl repairs again with them.
 source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(LDPC_FLOW_DIR)/scripts/eco_place.tcl
+source $::env(LDPC_FLOW_DIR)/scripts/eco_common.tcl
 load_design ../$::env(ECO_SOURCE)/5_2_route.odb ../$::env(ECO_SOURCE)/5_1_grt.sdc
 set_propagated_clock [all_clocks]
 # each of the flow's stage scripts sets the dont-use list itself; the first run of this script
 # did not, and repair took the barred delay cells for long wires (runs/17)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
-
-proc eco_report {tag} {
-  puts "== $tag"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -digits 1
-  foreach delay {max min} {
-    set ends [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 100000 \
-                -endpoint_path_count 1]
-    puts "$delay: [llength $ends] endpoints under 0 ps"
-  }
-  report_check_types -max_slew -max_capacitance -violators
-}
 
 # extracted parasitics, read for each corner
 define_process_corner -ext_model_index 0 X
@@ -87,52 +75,61 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ *DF*"] -filter
   incr count
 }
 set mean [expr {$sum / $count}]
-set moved 0
-set regs [port_registers]
-foreach name $regs {
-  if {[clock_names [get_pins $name/CLK]] ne "core_clk"} continue
-  if {[clock_arrival $name] - $mean <= $::env(ECO_PORT_SKEW)} continue
-  set iterm [sta::sta_to_db_pin [get_pins $name/CLK]]
-  set leaf [driver_inst [$iterm getNet]]
-  if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} continue
-  set before [clock_arrival $name]
-  $iterm disconnect
-  $iterm connect [[$leaf findITerm A] getNet]
-  puts [format "port register %s: clock %.1f ps after the mean, moved above %s, now %.1f ps" \
-    $name [expr {$before - $mean}] [$leaf getName] [expr {[clock_arrival $name] - $mean}]]
-  incr moved
-}
-puts [format "%d port registers, mean register clock %.1f ps at the fast corner, %d moved" \
-  [llength $regs] $mean $moved]
 
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [[$inst getMaster] getName]
 }
-global_route -start_incremental
 
-# changed nets are estimated from placement, the rest keep their extracted parasitics
+# Each leaf buffer's late port registers get a clock buffer of their own beside it, driven from
+# the leaf's input net. Hung on that net directly, at the far end of the leaf's wire, they saw a
+# clock slew of 245 ps against 60 ps (runs/18).
+set port_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set late [dict create]
+set regs [port_registers]
+foreach name $regs {
+  if {[clock_names [get_pins $name/CLK]] ne "core_clk"} continue
+  set skew [expr {[clock_arrival $name] - $mean}]
+  if {$skew <= $::env(ECO_PORT_SKEW)} continue
+  set iterm [sta::sta_to_db_pin [get_pins $name/CLK]]
+  set leaf [driver_inst [$iterm getNet]]
+  if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} continue
+  dict lappend late [$leaf getName] [list $name $iterm $skew]
+}
+set moved 0
+dict for {leaf_name entries} $late {
+  set leaf [$block findInst $leaf_name]
+  set buffer [odb::dbInst_create $block $port_master eco_port_clkbuf_$leaf_name]
+  set net [odb::dbNet_create $block eco_port_clk_$leaf_name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  lassign [$leaf getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach entry $entries {
+    lassign $entry name iterm skew
+    $iterm disconnect
+    $iterm connect $net
+    puts [format "port register %s: clock %.1f ps after the mean, moved to %s above %s, now %.1f ps" \
+      $name $skew [$buffer getName] $leaf_name [expr {[clock_arrival $name] - $mean}]]
+    incr moved
+  }
+}
+puts [format "%d port registers, mean register clock %.1f ps at the fast corner, %d moved to %d buffers" \
+  [llength $regs] $mean $moved [dict size $late]]
+
+global_route -start_incremental
+# new nets are judged without wire in this round (EST-0027)
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 eco_report "after slew and capacitance repair"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 eco_report "after setup repair"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 eco_report "after hold repair"
+eco_place $cells_before
+global_route -end_incremental
 
-# only new and resized cells move
-set locked {}
-set new_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} {
-    incr new_cells
-    continue
-  }
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict get $cells_before $name] ne [[$inst getMaster] getName]} continue
-  lappend locked $inst
-}
-eco_legalize $locked
-puts "eco: $new_cells new cells"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-write_db $::env(RESULTS_DIR)/5_2_eco_repaired.odb
+# nets that this round changed, estimated from the global route, a file for each corner
+estimate_parasitics -global_routing -spef_file $::env(RESULTS_DIR)/eco_estimated.spef
+write_db $::env(RESULTS_DIR)/5_2_eco_first.odb

@@ -1,12 +1,12 @@
-# Scan enable nets at clock gates, rebuilt as buffer trees by length. Each net whose loads are
-# clock gate SE pins and buffer inputs, and which has more than eight loads or spans more than
-# 40 um, is split in halves along its longer side until each part has at most eight loads within
-# 40 um; every part gets a buffer at its centre, driven by its parent's net. Extracted, such nets
-# with up to 53 loads over 90 um slewed at up to 419 ps against 320 ps after repair_design, which
-# estimates new nets from placement (runs/17). Scan enable is held by case analysis in both
-# sign-off modes, so the trees touch no timed path. Only the new buffers are legalized.
+# Nets of the test_mode fanout cone (clock gate test enables and what else the cone drives
+# through buffers and inverters), rebuilt as buffer trees by length. Each net with more than eight
+# loads or a span over 40 um is split in halves along its longer side until each part has at most
+# eight loads within 40 um; every part gets a buffer at its centre, driven by its parent's net.
+# Extracted, such nets slewed at up to 419 ps against 320 ps (runs/17); those that also drove an
+# inverter, left out of the first rebuild, still did at up to 334 ps (runs/18). test_mode is held
+# in both sign-off modes, and the flow gives it the whole period. Only the new buffers move.
 source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(LDPC_FLOW_DIR)/scripts/eco_place.tcl
+source $::env(LDPC_FLOW_DIR)/scripts/eco_common.tcl
 load_design 5_2_eco_repaired.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 set ::leaf_loads 8
@@ -15,24 +15,32 @@ set ::leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set ::node_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set ::buffers 0
 
-# loads of a scan enable net at clock gates, or none where it drives anything else
-proc se_loads {net} {
-  set loads {}
-  set gates 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set master [[[$iterm getInst] getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    if {$pin eq "SE" && [string match ICG* $master]} {
-      incr gates
-    } elseif {$pin ne "A" || ![string match BUF* $master]} {
-      return {}
+# nets that test_mode reaches through buffers and inverters, and the loads of each
+proc cone_nets {port} {
+  set block [ord::get_db_block]
+  set start [[$block findBTerm $port] getNet]
+  set queue [list $start]
+  set seen [dict create [$start getName] 1]
+  set nets {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] ok x y
+      lappend loads [list $x $y $iterm]
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL" && ![dict exists $seen [$out getName]]} {
+        dict set seen [$out getName] 1
+        lappend queue $out
+      }
     }
-    lassign [$iterm getAvgXY] ok x y
-    lappend loads [list $x $y $iterm]
+    if {[llength $loads]} { lappend nets [list $net $loads] }
   }
-  if {$gates == 0} { return {} }
-  return $loads
+  return $nets
 }
 
 proc span {loads} {
@@ -59,8 +67,8 @@ proc is_leaf {loads} {
 # a buffer at the centre of loads, driven from net, its loads moved to its own net
 proc add_buffer {net loads master} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $master eco_se_buf_$::buffers]
-  set out [odb::dbNet_create $block eco_se_net_$::buffers]
+  set buffer [odb::dbInst_create $block $master eco_test_buf_$::buffers]
+  set out [odb::dbNet_create $block eco_test_net_$::buffers]
   incr ::buffers
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $out
@@ -96,11 +104,9 @@ proc build {net loads} {
 }
 
 set nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-  set loads [se_loads $net]
-  if {$loads eq "" || [is_leaf $loads]} continue
-  lappend nets [list $net $loads]
+foreach entry [cone_nets test_mode] {
+  lassign $entry net loads
+  if {![is_leaf $loads]} { lappend nets $entry }
 }
 
 global_route -start_incremental
@@ -118,7 +124,7 @@ puts "eco fanout: [llength $nets] nets, $::buffers buffers"
 
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_se_buf_* [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_test_buf_* [$inst getName]]} {
     lappend locked $inst
   }
 }

@@ -117,9 +117,9 @@ views are typical only, so every timing and IR figure is an estimate.
 | `make model` | code and schedule checks of the reference model |
 | `make test` | builds the testbench with Verilator and runs its twelve runs |
 | `make ci-flow` | synthesis, floorplan and global placement, with the flow's constraint, macro and supply checks |
-| `make ci` | the continuous-integration run: the three above, the rail check and its test, `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --early` on the placed database and the floorplan and scan check |
+| `make ci` | the continuous-integration run: the three above, the tests of the change order's SPEF merge and of the source times (`make flow-tools-test`), the rail check and its test, `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --early` on the placed database and the floorplan and scan check |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow through detailed placement, the project's clock tree stage, global route, detailed route and the final database and GDS; `make route` stops unless memory and swap together reach 56 GB |
-| `make eco` | change order on the detailed route, in the flow variant `FLOW_VARIANT_eco`: repair on the extracted route with port registers moved up their clock branch (`eco-repair`), scan enable nets at clock gates rebuilt as buffer trees by length (`eco-fanout`), detailed route again (`eco-route`), fill, final report and GDS (`eco-finish`); each step runs again only when the content of its inputs or its command changes (runs/17, runs/18) |
+| `make eco` | change order on the detailed route, in the flow variant `FLOW_VARIANT_eco`: repair on the extracted route with a clock buffer of their own for port registers clocked late, then a second round with the changed nets' global route estimates merged into the extracted parasitics (`eco-repair`), the nets of the test_mode fanout cone rebuilt as buffer trees by length (`eco-fanout`), detailed route again (`eco-route`), fill, final report and GDS (`eco-finish`); each step runs again only when the content of its inputs or its command changes (runs/17 to runs/19) |
 | `make final-timing` | setup and hold of the final database with its extracted parasitics read for each corner, grouped by endpoint pin and start |
 | `make tile-density` | cell area and pins in tiles of 10 um on the tree database |
 | `make layout-picture` | renders the final GDS in the platform's layer colours to `doc/images/layout.png` |
