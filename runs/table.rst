@@ -74,6 +74,14 @@ Record                      Stage reached           WNS (ps)  TNS (ps)   Hold (p
                             0 and 1)
 18_eco_rerun                final, extracted        -155.0    -4,429.4   -12.3       -                -       158,966 cells
                             (fp4n_eco)
+19_eco_second_round         change order round 1,   -113.0    -1,455.3   -21.8       -                -       +1,481 cells
+                            changed nets estimated
+                            (fp4t_eco)
+19_eco_second_round         change order round 2    -11.9     -26.4      +5.0        -                -       +87 cells,
+                            (fp4t_eco, merged                                                                 106 resized
+                            estimate)
+19_eco_second_round         test_mode trees         -         -          -           -                -       +1,542 buffers
+                            (fp4t_eco)
 ==========================  ======================  ========  =========  ==========  ===============  ======  ===================
 
 (1) Not meaningful: the port budgets were not re-read after the stock clock tree step.
