@@ -100,9 +100,28 @@ Clean rebuild
 
 ``make signoff FLOW_CORES=12`` started at 00:31 in a clean clone of 65d435e with its own build
 folder; the grid change and the register-name synthesis of runs/18 are in it. The clone was
-brought to 1dada21, which holds the changes above, before the flow reached the change order; no file that
-the flow reads before the change order differs between the two. At this record's commit the
-flow had finished its clock tree and was in global route.
+brought to 1dada21, which holds the changes above, before the flow reached the change order; no
+file that the flow reads before the change order differs between the two.
+
+==================  ============  ===============================================================
+Stage               Time          Figures (flow's own log)
+==================  ============  ===============================================================
+synthesis           6 min         124,274 cells (fp4n: 124,053)
+floorplan           2 min         -
+placement           30 min        global placement 21 min
+clock tree          52 min        6,020 hold buffers (fp4n: 5,928); setup -84.6 ps, TNS
+                                  -1,040.7 ps, hold +4.6 ps (fp4n: -93.0, -1,619.5, +4.2)
+global route        68 min        0 overflow after 21 extra iterations (fp4n: 11), 3,009,129 um
+                                  (fp4n: 2,880,245); 303 slew buffers; global route estimate
+                                  setup -182.1 ps, TNS -13,936.3 ps, hold -134.4 ps (fp4n:
+                                  -48.6, -810.7, -12.1)
+==================  ============  ===============================================================
+
+The global route came out far worse than that of ``fp4n`` in timing, with more congestion, on a
+netlist that differs only in kept register names. Its paths have not been read: the flow's log
+gives only the worst figures, and a report needs the global route in memory again (about an
+hour). A first reading with placement estimates was void, since it left out the clock wire
+RC that the tree stage sets (``set_wire_rc -clock -layer M5``).
 
 Open
 ----

@@ -47,6 +47,15 @@ passes, but the 13 port registers that the change order moved onto their
 leaf buffers' input nets see a clock slew of 245 ps against 60 ps. lvs
 finds 294 shorts (275 in `fp4n`); routing and the rest were not run.
 
+The change order now repairs in two rounds (runs/19_eco_second_round.rst):
+the second round reads the global route estimate of the nets that the first
+changed, merged into the extracted parasitics, which foresaw the worst path
+and the worst slew pin of runs/18. On the route of `fp4n` (flow variant
+`fp4t`, not routed again) it reads -11.9 ps at 3 endpoints and hold +5.0 ps,
+where the first round alone read +10.2 ps and its merged view -113.0 ps at
+71. Late port registers get a clock buffer of their own, and the scan
+enable trees now cover every net of the test_mode fanout cone.
+
 Two changes wait for the next full rebuild (runs/18): the memory grid's
 halo, which gives the rails just above the six 64x256 memories the vias to
 M5 that they lacked (the whole IR miss sits on those rails; elsewhere VDD
@@ -77,12 +86,14 @@ layers and the M8 and M9 supply straps cover the whole block.
 | SLVT share | at most 35% | 9.0% of 155,979 placed standard cells, final database | `make slvt-share`, runs/16 |
 | Static IR per rail | 2% | VDD 2.99% on the final layout of `fp4n` at the workload's power with the plan's bump sources, all of it on six rails above the memories that had no via to M5 (1.1% elsewhere); VSS within; the grid fix waits for the next rebuild | `make signoff-checks`, runs/16, runs/18 |
 | Two-minimum loop endpoints | positive setup slack at SS, no exceptions | 768 endpoints, worst +164.0 ps on the routed, extracted layout | `make final-two-min`, runs/16 |
-| Routing | no overflow, clean detailed route | global route: 0 overflow after 11 extra iterations, 2,880,245 um; detailed route: 7,737 markers after iterations 0 and 1 (2 h 12 min, fourteen threads); change order: 8,337 (2 h 20 min) | runs/16, runs/18 |
+| Routing | no overflow, clean detailed route | global route: 0 overflow after 11 extra iterations, 2,880,245 um; detailed route: 7,737 markers after iterations 0 and 1 (2 h 12 min, fourteen threads); change order: 8,337 (2 h 20 min); clean rebuild: 0 overflow after 21 extra iterations, 3,009,129 um | runs/16, runs/18, runs/19 |
 | Early sign-off | PARTIAL with every judged item passing | placement, constrained, exceptions, sdc pass on 3e4cd53 | `make ci-early` |
 | Scan chains | every chain shifts | 8 of 8 chains shift on the final netlist of runs/16 | `make final-scan-sim` |
 | Sign-off | SIGNOFF PASS | not signed off. Full run on `fp4n` (runs/17): 20 checks pass; lvs (275 shorts), drc (12 of 15 rule groups), routing (6,450 rule markers, 500 shorts, no open), slack, electrical (363 pins), clocks (port skew 53.2 ps at FF), ir and rtl open. Partial run on the change order `fp4n_eco` (runs/18): SIGNOFF PARTIAL: structure, placement, equiv, power, parasitics, corners and macros pass; slack (-155.0 ps, hold -14.4 ps), electrical (8 pins, worst 0.334 ns), drc (11 of 14 rule items), clocks (port skew passes, clock slew 245 ps at 13 moved port registers) and lvs (294 shorts) open; routing and the rest not run | `make signoff-checks`, runs/17; `signoff run --only`, runs/18 |
 
-Figures come from the runs named. Those of runs/18 come from the change order scripts of b108362 on the detailed route of `fp4n` (flow variant `fp4n_eco`), and its partial sign-off ran on the tree of e4786bb; the trial floorplan of the grid fix used the flow of 8f828a1. The sign-off figures of runs/17 come from the
+Figures come from the runs named. Those of runs/19 come from the change
+order scripts of 1dada21 on the detailed route of `fp4n` (flow variant
+`fp4t`) and from the clean rebuild of 65d435e. Those of runs/18 come from the change order scripts of b108362 on the detailed route of `fp4n` (flow variant `fp4n_eco`), and its partial sign-off ran on the tree of e4786bb; the trial floorplan of the grid fix used the flow of 8f828a1. The sign-off figures of runs/17 come from the
 layout of runs/16 judged at commit cc00880 (recorded in 7b87245), and those of the change order
 from the scripts of 7b87245, before the dont-use fix of 1be1b16. Those of runs/16 come from the flow of
 commit a560a91 with the route settings of 5abfae2 on the synthesis,
@@ -159,9 +170,14 @@ Open items with their figures are listed in `signoff/pending`. The main ones:
   keep-out on M2 and metal spacing on M3. More iterations need a session of
   their own.
 - The grid fix for IR and the register-name synthesis change for rtl are in
-  the flow, and reach sign-off only with the next full rebuild (runs/18).
-  The flow to GDS takes over 6 hours here, the change order about 3 and
-  sign-off nearly 3, so `make signoff` from a clean checkout spans sessions;
-  make picks up at the last stage written.
+  the flow, and reach sign-off only with the full rebuild. `make signoff`
+  from a clean checkout of 65d435e runs in a build of its own (runs/19): it
+  has passed synthesis, placement, the clock tree and the global route (0
+  overflow, but setup -182.1 ps and hold -134.4 ps at the global route,
+  against -48.6 and -12.1 for `fp4n`, cause not yet read). The flow to the
+  detailed route takes about 5 hours here, the change order about 3 and
+  sign-off nearly 3, so the run spans sessions; make picks up at the last
+  stage written, and a fresh checkout keeps the build's stages as long as
+  the content of their inputs is unchanged.
 - The cell count is about three times the planned 50,000 (158,966 standard
   cells in `fp4n_eco`).
