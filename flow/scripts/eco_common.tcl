@@ -40,5 +40,7 @@ proc eco_report {tag} {
                 -endpoint_path_count 1]
     puts "$delay: [llength $ends] endpoints under 0 ps"
   }
+  report_checks -path_delay max -group_path_count 10 -format end
+  report_checks -path_delay min -group_path_count 10 -format end
   report_check_types -max_slew -max_capacitance -violators
 }
