@@ -115,7 +115,17 @@ global route        68 min        0 overflow after 21 extra iterations (fp4n: 11
                                   (fp4n: 2,880,245); 303 slew buffers; global route estimate
                                   setup -182.1 ps, TNS -13,936.3 ps, hold -134.4 ps (fp4n:
                                   -48.6, -810.7, -12.1)
+detailed route      3 h 03 min    iterations 0 and 1 on twelve threads, peak 48.9 GB: 56,492
+                                  markers after iteration 0, 8,613 after iteration 1 (fp4n:
+                                  7,737), 2,612,678 um
 ==================  ============  ===============================================================
+
+The change order's first round read the routed, extracted database before the session ended
+and was stopped there: setup -220.0 ps, TNS -38,203.0 ps at 923 endpoints, led by
+``new_sign_reg`` and ``new_magnitude`` of the lanes of ``u_proc_0``; hold -158.8 ps at 354
+endpoints, led by ``u_scheduler/u_check_store_ctrl/next_layer[9]_reg`` and
+``u_proc_0/g_lane[0].u_lane/loop_state[4]_reg`` (``fp4n``: -106.7 ps, -8,645.2 ps, 314; hold
+-21.1 ps, 134).
 
 The global route came out far worse than that of ``fp4n`` in timing, with more congestion, on a
 netlist that differs only in kept register names. Its paths have not been read: the flow's log
@@ -127,6 +137,8 @@ Open
 ----
 
 - The change order's second round is judged before its detailed route only. The rebuild's
-  change order, its detailed route and its sign-off remain.
+  change order, its detailed route and its sign-off remain; make resumes at the change order.
+- The rebuild's route is much worse in timing than that of ``fp4n`` (above), on a netlist that
+  differs only in kept register names; its cause is not read yet.
 - The worst endpoints of round 2 and the new detailed route of every net (about 40 ps of worst
   slack and the bulk of TNS in runs/18) are not modelled; the setup margin stays 10 ps.

@@ -86,7 +86,7 @@ layers and the M8 and M9 supply straps cover the whole block.
 | SLVT share | at most 35% | 9.0% of 155,979 placed standard cells, final database | `make slvt-share`, runs/16 |
 | Static IR per rail | 2% | VDD 2.99% on the final layout of `fp4n` at the workload's power with the plan's bump sources, all of it on six rails above the memories that had no via to M5 (1.1% elsewhere); VSS within; the grid fix waits for the next rebuild | `make signoff-checks`, runs/16, runs/18 |
 | Two-minimum loop endpoints | positive setup slack at SS, no exceptions | 768 endpoints, worst +164.0 ps on the routed, extracted layout | `make final-two-min`, runs/16 |
-| Routing | no overflow, clean detailed route | global route: 0 overflow after 11 extra iterations, 2,880,245 um; detailed route: 7,737 markers after iterations 0 and 1 (2 h 12 min, fourteen threads); change order: 8,337 (2 h 20 min); clean rebuild: 0 overflow after 21 extra iterations, 3,009,129 um | runs/16, runs/18, runs/19 |
+| Routing | no overflow, clean detailed route | global route: 0 overflow after 11 extra iterations, 2,880,245 um; detailed route: 7,737 markers after iterations 0 and 1 (2 h 12 min, fourteen threads); change order: 8,337 (2 h 20 min); clean rebuild: 0 overflow after 21 extra iterations, 3,009,129 um; 8,613 markers after iterations 0 and 1 (3 h 03 min, twelve threads) | runs/16, runs/18, runs/19 |
 | Early sign-off | PARTIAL with every judged item passing | placement, constrained, exceptions, sdc pass on 3e4cd53 | `make ci-early` |
 | Scan chains | every chain shifts | 8 of 8 chains shift on the final netlist of runs/16 | `make final-scan-sim` |
 | Sign-off | SIGNOFF PASS | not signed off. Full run on `fp4n` (runs/17): 20 checks pass; lvs (275 shorts), drc (12 of 15 rule groups), routing (6,450 rule markers, 500 shorts, no open), slack, electrical (363 pins), clocks (port skew 53.2 ps at FF), ir and rtl open. Partial run on the change order `fp4n_eco` (runs/18): SIGNOFF PARTIAL: structure, placement, equiv, power, parasitics, corners and macros pass; slack (-155.0 ps, hold -14.4 ps), electrical (8 pins, worst 0.334 ns), drc (11 of 14 rule items), clocks (port skew passes, clock slew 245 ps at 13 moved port registers) and lvs (294 shorts) open; routing and the rest not run | `make signoff-checks`, runs/17; `signoff run --only`, runs/18 |
@@ -172,9 +172,13 @@ Open items with their figures are listed in `signoff/pending`. The main ones:
 - The grid fix for IR and the register-name synthesis change for rtl are in
   the flow, and reach sign-off only with the full rebuild. `make signoff`
   from a clean checkout of 65d435e runs in a build of its own (runs/19): it
-  has passed synthesis, placement, the clock tree and the global route (0
+  has passed synthesis, placement, the clock tree, the global route (0
   overflow, but setup -182.1 ps and hold -134.4 ps at the global route,
-  against -48.6 and -12.1 for `fp4n`, cause not yet read). The flow to the
+  against -48.6 and -12.1 for `fp4n`, cause not yet read) and the detailed
+  route (8,613 markers after iterations 0 and 1, 3 h 03 min on twelve
+  threads). Extracted, it reads setup -220.0 ps (TNS -38,203.0 ps, 923
+  endpoints) and hold -158.8 ps (354), far worse than `fp4n`; the change
+  order and sign-off remain. The flow to the
   detailed route takes about 5 hours here, the change order about 3 and
   sign-off nearly 3, so the run spans sessions; make picks up at the last
   stage written, and a fresh checkout keeps the build's stages as long as
