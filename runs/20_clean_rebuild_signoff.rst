@@ -1,0 +1,118 @@
+Clean rebuild through the change order to sign-off
+==================================================
+
+Command
+-------
+
+::
+
+   make signoff FLOW_CORES=12    # clean checkout of 65d435e, build of its own (runs/19)
+
+The run of runs/19 was resumed in the same build after ``git pull`` to 2d1122d: make found the
+stages to the detailed route up to date and started at the change order. Its detailed route
+stopped at once (below); the fix landed as 0170ca9, the clone was pulled to it and make resumed
+at the change order's detailed route, the steps before it being unchanged in content.
+
+Change order on the rebuild
+---------------------------
+
+Margins as in runs/18 and runs/19 (slew and capacitance 20%, setup 10 ps, hold 5 ps, port skew
+38 ps). Figures from ``5_2_eco_repair.log`` and ``5_2_eco_second.log`` of ``base_eco``.
+
+==============================================  =========  ==========  =========  ===========  ========================
+Step                                            setup WNS  setup TNS   endpoints  hold WNS     cells
+==============================================  =========  ==========  =========  ===========  ========================
+routed, extracted (``base``)                    -220.0 ps  -38,203.0   923        -158.8 ps    -
+                                                                                  (354)
+round 1, after slew and capacitance repair      -220.0 ps  -33,394.4   705        -158.8 ps    654 buffers on 502 nets,
+                                                                                               22 resized
+round 1, after setup repair                     -138.6 ps  -3,510.7    -          -158.8 ps    1,864 resized
+round 1, after hold repair                      -138.6 ps  -3,531.9    -          +5.0 ps      1,880 hold buffers
+round 1, changed nets estimated (merged)        -188.7 ps  -8,299.4    205        -28.1 ps     -
+                                                                                  (106)
+round 2                                         -151.9 ps  -4,104.6    74         +5.0 ps      11 slew buffers,
+                                                                                               270 hold buffers,
+                                                                                               229 resized
+test_mode trees                                 -          -           -          -            1,676 buffers on
+                                                                                               170 nets
+==============================================  =========  ==========  =========  ===========  ========================
+
+Round 1 took 18 minutes with the extraction, round 2 11 and the trees 2. The 22 late port
+registers (301 port registers, mean register clock 275.7 ps at FF) went to 8 clock buffers of
+their own, each now about 20 ps ahead of the mean. The merge gave 154,943 nets their extracted
+section and 4,790 their estimate (2,581 of them new). The ten worst endpoints after round 2 are
+all ``new_sign_reg`` of lanes of ``u_proc_0`` (-151.9 ps at lane 6 to -109.5 ps at lane 2).
+
+Router guides
+-------------
+
+The change order's detailed route stopped at once::
+
+   Error: eco_route.tcl, 16 Global routing failed, run `make gui_grt` and load
+   .../base_eco/congestion.rpt in DRC viewer to view congestion
+
+The flow's detailed route script asks the global router whether it has routes, and the router
+answers no when any net with pins has no guide. Two of the eight port clock nets made by round 1
+(``eco_port_clk_clkbuf_leaf_231_core_clk_regs`` and ``..._236_...``, four and two registers a
+few um from their buffer) had none: the incremental global route of the two rounds and of the
+trees did not route them, and touching their pins inside an incremental session did not either.
+The route of ``fp4t`` (runs/19) would have stopped the same way; it was never started. The
+change order of runs/18, which made no new clock nets, was not affected.
+
+``eco_route.tcl`` now gives each net with pins and no guide a guide on M1, M2 and M3 over the
+gcells its pins span (3.42 x 2.28 um and 2.28 x 2.28 um here) and stops when any such net or
+the router's answer remains; on the database above, before the fix, that check stopped with the
+two nets named.
+
+Why the rebuild's timing is worse
+---------------------------------
+
+The rebuild's tree stage matches ``fp4n`` (setup -84.6 ps against -93.0 ps, hold +4.6 ps
+against +4.2 ps, on placement parasitics with the tree stage's clock wire RC); the loss comes
+with the route. A reading of the routed databases (``5_2_route.odb`` of ``base`` and ``fp4n``)
+compared each clock net's routed length with the half perimeter of its pins:
+
+==================================  ====  ==========  ===========  ==========================
+Clock net (``base``)                pins  half        routed       ``fp4n``, worst such net
+                                          perimeter   length
+==================================  ====  ==========  ===========  ==========================
+``clknet_5_27_0_core_clk_regs``     5     129.0 um    327.6 um     ``clknet_5_0_0_core_clk_regs``:
+                                                                   81.6 um routed 154.0 um
+``clknet_5_30_0_core_clk_regs``     8     139.9 um    223.2 um
+``clknet_5_29_0_core_clk_regs``     6     115.4 um    194.3 um
+==================================  ====  ==========  ===========  ==========================
+
+Over all clock nets the rebuild routes 172,470 um on 154,834 um of half perimeter (``fp4n``:
+167,961 on 150,656). ``clknet_5_27_0_core_clk_regs`` is one level-5 net of the register tree,
+driven by one ``BUFx16f`` over 198.5 um more than its span; extracted, its loads
+``clkbuf_leaf_124_core_clk_regs/A`` and ``clkbuf_leaf_126_core_clk_regs/A`` see a slew of 522.2
+and 504.5 ps against 320 ps, and the registers under those two leaves get their clock late:
+
+- leaf 124 clocks ``u_scheduler/u_check_store_ctrl/next_layer[5]`` and ``[9]`` and
+  ``u_proc_0/g_lane[0].u_lane/loop_state[4]``, which hold five of the six worst hold endpoints
+  of the extracted rebuild (-158.8 to -114.4 ps);
+- leaf 126 clocks four read pointers of ``u_proc_0/u_q_buffer`` (the sixth, -151.3 ps at
+  ``pointer[7]``) and two copies of the scheduler's advance enable.
+
+The Q buffer read pointers of ``u_proc_0``, launched late, are the likely start of the misses at
+the lanes' ``new_sign_reg``, the worst setup endpoints after both rounds. The change order repairs data
+paths only: it met hold with 1,880 and 270 hold buffers in its two rounds and left the clock net
+as it was.
+
+Not done here: the paths into ``new_sign_reg`` were not reported one by one, so their start is
+inferred, and the cause of the detour (congestion along the net, or the net's layers M4 to M7 over the
+memories) was not read from the congestion map.
+
+Detailed route and sign-off
+---------------------------
+
+The change order's detailed route started at 08:20 on twelve threads, with fill, GDS and
+``make signoff-checks`` to follow in the same make.
+
+Open
+----
+
+- A clock net routed far beyond its span is not caught before sign-off. Candidates for the
+  next rebuild: buffers at a set distance on the register tree's long levels in the tree stage,
+  so that no level-5 net spans 115 to 140 um on one driver, and a change order step that
+  buffers any clock net whose extracted slew exceeds the limit before it repairs hold.
