@@ -2,6 +2,10 @@ FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
 FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 FINAL_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 FINAL_WORK ?= $(CURDIR)/build/final_checks
+# the change order's variant keeps the floorplan and scan stitch log of the variant it came from
+SOURCE_VARIANT := $(patsubst %_eco,%,$(FLOW_VARIANT))
+SOURCE_RESULTS := $(FLOW_WORK)/results/asap7/ldpc_slice/$(SOURCE_VARIANT)
+SOURCE_LOGS := $(FLOW_WORK)/logs/asap7/ldpc_slice/$(SOURCE_VARIANT)
 
 SIGNOFF_STEPS ?= signoff-run final-scan-sim final-xcheck slvt-share final-two-min final-check-floorplan
 
@@ -39,7 +43,8 @@ signoff-run:
 	signoff run signoff/ldpc_slice.toml --record -j 8 -D variant=$(FLOW_VARIANT)
 
 final-scan-sim:
-	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(FINAL_ODB) SCAN_WORK=$(FINAL_WORK)/scan
+	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(FINAL_ODB) SCAN_WORK=$(FINAL_WORK)/scan \
+		SCAN_STITCH_LOG=$(SOURCE_LOGS)/3_1_place_gp_skip_io.log
 
 final-xcheck:
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_NETLIST) XCHECK_WORK=$(FINAL_WORK)/xcheck
@@ -95,4 +100,4 @@ two-min-exception-test:
 	@echo "two-min report rejected both exceptions, the missing SPEF and the SPEF of one net"
 
 final-check-floorplan:
-	$(CHECK_FLOORPLAN) $(FINAL_ODB)
+	openroad -python -exit flow/scripts/check_floorplan.py --floorplan $(SOURCE_RESULTS)/2_floorplan.odb $(FINAL_ODB)
