@@ -14,8 +14,8 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $::env(SCAN_NETLIST)
 
 # Repair put buffers and inverters on the chain nets, so a stage is found through the
-# buffer tree below a net, and inverters count towards the polarity. Hold repair puts up to 21
-# buffers in a row on one chain net of base_eco (runs/20).
+# buffer tree below a net, and inverters count towards the polarity. Hold repair put 23 buffers
+# in a row on the chain into one late-clocked register of base_eco (runs/20).
 proc stages {net chain {inverted 0} {depth 0}} {
   set found {}
   if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out\[$chain\]"] >= 0} {
