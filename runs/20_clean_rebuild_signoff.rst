@@ -37,7 +37,8 @@ test_mode trees                                 -          -           -        
                                                                                                170 nets
 ==============================================  =========  ==========  =========  ===========  ========================
 
-Round 1 took 18 minutes with the extraction, round 2 11 and the trees 2. The 22 late port
+Round 1 took 18 minutes with the extraction, round 2 11 and the trees 2. The two rounds added
+2,583 and 288 cells (168,424 with the memories, taps and fixed cells, against 165,553). The 22 late port
 registers (301 port registers, mean register clock 275.7 ps at FF) went to 8 clock buffers of
 their own, each now about 20 ps ahead of the mean. The merge gave 154,943 nets their extracted
 section and 4,790 their estimate (2,581 of them new). The ten worst endpoints after round 2 are
@@ -106,8 +107,81 @@ memories) was not read from the congestion map.
 Detailed route and sign-off
 ---------------------------
 
-The change order's detailed route started at 08:20 on twelve threads, with fill, GDS and
-``make signoff-checks`` to follow in the same make.
+The change order's detailed route (iterations 0 and 1 on twelve threads, every signal wire
+taken off first) ran from 08:11 to 11:13:
+
+================  ============  ==============================================================
+Step              Time          Figures (``5_2_route.log`` of ``base_eco``)
+================  ============  ==============================================================
+iteration 0       1 h 09 min    61,157 markers (``base``: 56,492), 2,638,991 um
+iteration 1       1 h 46 min    9,486 markers (``base``: 8,613; ``fp4n_eco``: 8,337),
+                                2,634,254 um, 2,232,156 vias
+memory            -             router peak 47.8 GB (``DRT-0267``); up to 31 GB of the swap
+                                file in use
+================  ============  ==============================================================
+
+Sign-off checks
+---------------
+
+``make signoff-checks FLOW_VARIANT=base_eco`` started at 11:38 in the same make. The project's
+own checks ran beside ``signoff run --record``; three of them stopped on the change order's
+variant for reasons of their own, were fixed and ran again by hand (``make final-scan-sim`` and
+``make final-check-floorplan`` with ``FLOW_VARIANT=base_eco``, after ``git pull``):
+
+- The scan shift run and the floorplan check read the scan stitch log and the floorplan of the
+  flow variant, which a change order variant does not have (``SCAN FAIL: missing
+  .../base_eco/3_1_place_gp_skip_io.log``; ``FAIL: check_floorplan could not run``). They now
+  read those of the variant it came from (c6b1227).
+- The floorplan check then failed on ``FAIL: 1 scan flops are on no chain, such as
+  u_scheduler/advance_reg_en7``: the slew repair had put a buffer between that enable copy's D
+  net and its SI. The check now follows SI back through buffers (1022db0). With SI moved by
+  hand to another net, the same flop still fails the check.
+- The scan shift run stopped with ``FLW-0941 chain 1: net _018030_ after 2036 flops leads to 0
+  SI pins or ports``: the hold repair had put 23 buffers in a row on the chain into
+  ``u_proc_0/g_lane[0].u_lane/loop_state[4]_reg``, one of the late-clocked registers above, and
+  the trace followed at most 16. It now follows 64 (63e143a).
+
+=============================  ======  ==============================================================
+Check                          Result  Figure
+=============================  ======  ==============================================================
+SLVT share                     pass    8.7% of 161,726 placed standard cells (14,127 SLVT)
+four-state reset run           pass    core_clk: 31 output bits known in 201 of 201 cycles from edge
+                                       3 of the reset; fabric_clk: 2 bits from edge 1
+two-minimum loops              pass    768 endpoints, worst setup slack +30.3 ps at SS (``fp4n``:
+                                       +164.0 ps)
+floorplan and scan target      pass    8 chains; 27 scan flops off the chains with SI on their D
+                                       net or a buffered copy (after the fix above)
+=============================  ======  ==============================================================
+
+Clock net split, trial
+----------------------
+
+``eco.tcl`` now gives each tree net whose load sees more than ``ECO_CLOCK_SLEW`` (150 ps) at
+the slow corner a ``BUFx16f`` amid those loads, which it then drives, before the repairs. Both
+rounds ran with it on the rebuild's route in the flow variant ``basec_eco``
+(``ECO_SOURCE=base``, as a one-off script under the flow's ``run`` target); the trees, the route
+and sign-off did not run. It split four nets: ``clknet_5_1_0``, ``5_27_0``, ``5_30_0`` and
+``5_31_0`` of the register tree, with 13, 2, 5 and 4 slow loads (worst 258.3, 522.2, 260.9 and
+176.0 ps).
+
+==============================================  ============================  ============================
+Step                                            ``base_eco`` (no split)       ``basec_eco`` (split)
+==============================================  ============================  ============================
+round 1, after setup repair                     -138.6 ps, TNS -3,510.7       -18.2 ps, TNS -64.4 (6)
+round 1, hold buffers                           1,880                         1,324
+round 1, changed nets estimated (merged)        -188.7 ps, -8,299.4 (205);    -42.1 ps, -1,243.7 (75);
+                                                hold -28.1 ps (106)           hold -35.6 ps (39)
+round 2                                         -151.9 ps, -4,104.6 (74);     -18.2 ps, -79.4 (9);
+                                                hold +5.0 ps, 270 hold        hold +5.0 ps, 128 hold
+                                                buffers                       buffers
+==============================================  ============================  ============================
+
+With the split, the worst endpoints after round 2 are ``u_packer/fail_count[12]`` to ``[15]``
+(-18.2 ps) and five clock gate enables of ``u_proc_1/u_q_buffer`` entry 10. Both variants keep
+signal slew misses of up to 386 ps against 320 ps at the same pins (``_124057_/C`` and others)
+after round 2. The split is in the flow (``ECO_CLOCK_SLEW=150`` in the change order's
+settings), so ``make signoff`` runs the change order again; ``base_eco`` came from 0170ca9,
+without it.
 
 Open
 ----

@@ -82,6 +82,15 @@ Record                      Stage reached           WNS (ps)  TNS (ps)   Hold (p
                             estimate)
 19_eco_second_round         test_mode trees         -         -          -           -                -       +1,542 buffers
                             (fp4t_eco)
+20_clean_rebuild_signoff    clean rebuild (base),   -220.0    -38,203.0  -158.8      -                8,613   -
+                            routed, extracted
+20_clean_rebuild_signoff    change order round 2    -151.9    -4,104.6   +5.0        -                -       +2,871 cells
+                            (base_eco, merged
+                            estimate)
+20_clean_rebuild_signoff    detailed route          -         -          -           -                9,486   -
+                            (base_eco)
+20_clean_rebuild_signoff    clock net split trial,  -18.2     -79.4      +5.0        -                -       -
+                            round 2 (basec_eco)
 ==========================  ======================  ========  =========  ==========  ===============  ======  ===================
 
 (1) Not meaningful: the port budgets were not re-read after the stock clock tree step.

@@ -1,8 +1,9 @@
 # Change order on the detailed route of ECO_SOURCE, first round. Against its extracted
-# parasitics: port registers clocked late get a clock buffer above their leaf, then slew,
-# capacitance, setup and hold are repaired. New and resized cells are legalized with every other
-# cell locked and the global route is brought up to date. The result is 5_2_eco_first.odb, with
-# the estimated parasitics of the nets that changed; eco_second.tcl repairs again with them.
+# parasitics: port registers clocked late get a clock buffer above their leaf, tree nets with
+# slow loads a buffer amid them, then slew, capacitance, setup and hold are repaired. New and
+# resized cells are legalized with every other cell locked and the global route is brought up
+# to date. The result is 5_2_eco_first.odb, with the estimated parasitics of the nets that
+# changed; eco_second.tcl repairs again with them.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(LDPC_FLOW_DIR)/scripts/eco_common.tcl
 load_design ../$::env(ECO_SOURCE)/5_2_route.odb ../$::env(ECO_SOURCE)/5_1_grt.sdc
@@ -120,6 +121,55 @@ puts [format "%d port registers, mean register clock %.1f ps at the fast corner,
   [llength $regs] $mean $moved [dict size $late]]
 
 global_route -start_incremental
+
+# A tree net whose load sees more clock slew than ECO_CLOCK_SLEW at the slow corner gets a buffer
+# amid its slow loads, which it then drives. The router took one level-5 net of the register
+# tree 327.6 um over a span of 129 um, and its two leaf buffers saw 522 ps (runs/20).
+proc split_slow_clock_nets {limit} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  set split 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_* $name]} continue
+    set slow {}
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets $name]] {
+      if {[get_property $pin direction] ne "input"} continue
+      set slew [get_property $pin slew_max]
+      if {$slew > $limit} {
+        lappend slow [sta::sta_to_db_pin $pin]
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    if {[llength $slow] == 0} continue
+    set x 0
+    set y 0
+    foreach iterm $slow {
+      lassign [[$iterm getInst] getLocation] ix iy
+      incr x $ix
+      incr y $iy
+    }
+    set buffer [odb::dbInst_create $block $master eco_clk_split_$split]
+    set out [odb::dbNet_create $block eco_clk_split_net_$split]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $buffer setLocation [expr {$x / [llength $slow]}] [expr {$y / [llength $slow]}]
+    $buffer setPlacementStatus PLACED
+    foreach iterm $slow {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    puts [format "clock net %s: %d loads over %.1f ps, worst %.1f ps, moved to %s" $name \
+      [llength $slow] $limit $worst [$buffer getName]]
+    incr split
+  }
+  puts "clock nets split: $split"
+}
+split_slow_clock_nets $::env(ECO_CLOCK_SLEW)
+eco_report "after clock net split"
+
 # new nets are judged without wire in this round (EST-0027)
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 eco_report "after slew and capacitance repair"
