@@ -95,13 +95,13 @@ and 504.5 ps against 320 ps, and the registers under those two leaves get their 
 - leaf 126 clocks four read pointers of ``u_proc_0/u_q_buffer`` (the sixth, -151.3 ps at
   ``pointer[7]``) and two copies of the scheduler's advance enable.
 
-The Q buffer read pointers of ``u_proc_0``, launched late, are the likely start of the misses at
-the lanes' ``new_sign_reg``, the worst setup endpoints after both rounds. The change order repairs data
+The Q buffer read pointers of ``u_proc_0``, launched late, start the misses at the lanes'
+``new_sign_reg``, the worst setup endpoints after both rounds and on the routed change order
+(below). The change order repairs data
 paths only: it met hold with 1,880 and 270 hold buffers in its two rounds and left the clock net
 as it was.
 
-Not done here: the paths into ``new_sign_reg`` were not reported one by one, so their start is
-inferred, and the cause of the detour (congestion along the net, or the net's layers M4 to M7 over the
+Not done here: the cause of the detour (congestion along the net, or the net's layers M4 to M7 over the
 memories) was not read from the congestion map.
 
 Detailed route and sign-off
@@ -119,6 +119,24 @@ iteration 1       1 h 46 min    9,486 markers (``base``: 8,613; ``fp4n_eco``: 8,
 memory            -             router peak 47.8 GB (``DRT-0267``); up to 31 GB of the swap
                                 file in use
 ================  ============  ==============================================================
+
+``make final-timing FLOW_VARIANT=base_eco`` on the final database with its extracted parasitics
+for each corner reads setup -230.7 ps, TNS -10,888.6 ps at 227 endpoints, and hold +3.5 ps
+with none failing. Of the failing endpoints, 149 are D pins reached from
+``u_proc_0/u_q_buffer/pointer[*]_reg``, 22 clock gate enables from the lanes' ``start_reg``
+of ``u_proc_0``, 21 from ``u_proc_0/copy_4_reg`` and 13 enables from
+``u_scheduler/advance_reg``. The worst path::
+
+   Startpoint: u_proc_0/u_q_buffer/pointer[6]_reg
+   Endpoint: u_proc_0/g_lane[23].u_lane/new_sign_reg
+    42.7  466.5 ^ clkbuf_5_27_0_core_clk_regs/Y (BUFx16f_ASAP7_75t_L)
+   238.4  704.9 ^ clkbuf_leaf_126_core_clk_regs/Y (BUFx16f_ASAP7_75t_L)
+     2.5  707.4 ^ u_proc_0/u_q_buffer/pointer[6]_reg/CLK (SDFHx1_ASAP7_75t_L)
+   ...
+         -230.7   slack (VIOLATED)
+
+The leaf buffer on the detoured net takes 238.4 ps; the other tree stages of the path take
+22.8 to 48.5 ps.
 
 Sign-off checks
 ---------------
@@ -151,6 +169,8 @@ two-minimum loops              pass    768 endpoints, worst setup slack +30.3 ps
                                        +164.0 ps)
 floorplan and scan target      pass    8 chains; 27 scan flops off the chains with SI on their D
                                        net or a buffered copy (after the fix above)
+scan shift                     pass    8 of 8 chains shift (4,056 to 4,057 flops on core_clk, 148 on
+                                       fabric_clk), 1,114 s (after the fix above)
 =============================  ======  ==============================================================
 
 Clock net split, trial

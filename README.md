@@ -14,57 +14,47 @@ The design is **not signed off**. The RTL is frozen at commit 3e4cd53 on a
 278.1 x 278.1 um outline (46% utilization at the floorplan), after the
 sign-off gate-level runs showed that Yosys had dropped four rotator lanes of
 the earlier netlist (runs/09_rotator_synthesis.rst). The frozen RTL passes the
-gate-level runs. Its flow routes globally with no overflow after the
-project's clock tree stage (runs/14 to runs/16), and the detailed route
-became feasible once the clock nets were routed without the tree builder's
-non-default rules (runs/16_route_rules.rst). The router keeps each batch of
-workers until the batch ends, about 45 GB at this size, so it needs a swap
-file on the 47 GB machine (runs/15). The flow stops the detailed route after
-two iterations (2 h 12 min), which leave 7,737 markers, and goes on to the
-final database and GDS.
+gate-level runs.
 
-`make signoff-checks` on that layout (flow variant `fp4n`) reached a verdict
-with every check run and recorded `runs/signoff.csv` (runs/17_eco.rst): 20
-checks pass, among them equivalence, gate-level runs, crossings, coverage,
-mutants, grid, power and the SDC checks; lvs, drc, routing, slack,
-electrical, clocks, ir and rtl are open with their figures in
-`signoff/pending`. The project's own checks pass.
+`make signoff` builds the block from a clean checkout: synthesis, floorplan,
+placement, the project's clock tree stage, global route, detailed route
+(iterations 0 and 1), a change order on the extracted route in two repair
+rounds with a detailed route of its own, fill and GDS, then
+`make signoff-checks`. Its latest run started from a clean checkout of
+65d435e in a build of its own (runs/19, runs/20). The stages to the detailed
+route take about 5 hours here, the change order and its route about 3.5 and
+the sign-off checks about 3, so the run spans sessions; make resumes at the
+last stage written, and a stage runs again only when the content of its
+inputs changes. That run's change order variant `base_eco` (scripts of
+0170ca9) routed with 9,486 markers after two iterations, and the project's
+own checks pass on it; its `signoff run --record` was stopped at the end of
+a session before its verdict (runs/20).
 
-A change order on that route (`make eco`) repairs slew, setup, hold and the
-port registers' clocks against the extracted parasitics, rebuilds the scan
-enable nets at the clock gates as buffer trees by length, and routes the
-block again; `make signoff` now signs off its flow variant. Its second run
-(`fp4n_eco`, runs/18_eco_rerun.rst) routed with 8,337 markers after two
-iterations. Extracted, setup TNS fell from -8,645.2 to -4,429.4 ps and the
-failing endpoints from 314 to 152, but the worst setup path is -155.0 ps
-(-106.7 before), through a small buffer that the repair put on a long wire
-while it judged new nets without wire; hold is -12.3 ps at 63 endpoints
-(sign-off: -14.4 ps at 64).
-A partial sign-off run on it (runs/18) passes structure, placement,
-equivalence, power, parasitics, corners and macros; slack, electrical (8
-pins over the slew limit, from 363), drc and clocks are open. Port skew now
-passes, but the 13 port registers that the change order moved onto their
-leaf buffers' input nets see a clock slew of 245 ps against 60 ps. lvs
-finds 294 shorts (275 in `fp4n`); routing and the rest were not run.
+The rebuild's timing is worse than that of the earlier layout `fp4n`
+(runs/16 to runs/18): the router took one level-5 net of the register clock
+tree 327.6 um over a span of 129 um, two leaf buffers on it see a clock slew
+of 522 ps, and their registers hold the worst hold endpoints. Its change
+order read -151.9 ps at 74 endpoints after its second round. The change
+order now gives such clock nets a buffer amid their slow loads before it
+repairs; on the same route, before a detailed route, its second round reads
+-18.2 ps at 9 endpoints (runs/20).
 
-The change order now repairs in two rounds (runs/19_eco_second_round.rst):
-the second round reads the global route estimate of the nets that the first
-changed, merged into the extracted parasitics, which foresaw the worst path
-and the worst slew pin of runs/18. On the route of `fp4n` (flow variant
-`fp4t`, not routed again) it reads -11.9 ps at 3 endpoints and hold +5.0 ps,
-where the first round alone read +10.2 ps and its merged view -113.0 ps at
-71. Late port registers get a clock buffer of their own, and the scan
-enable trees now cover every net of the test_mode fanout cone.
+The latest sign-off verdict is that of `fp4n` (runs/17, recorded in
+`runs/signoff.csv`): 20 checks pass, among them equivalence, gate-level runs,
+crossings, coverage, mutants, grid, power and the SDC checks; lvs, drc,
+routing, slack, electrical, clocks, ir and rtl are open with their figures
+in `signoff/pending`. The rebuild carries the memory grid's halo, which
+gives the rails above the six 64x256 memories the vias to M5 whose absence
+held the whole IR miss of `fp4n`, and the synthesis that keeps register
+names, which took the rtl check from 1,638 unmatched registers to 6 in a
+trial (runs/18).
 
-Two changes wait for the next full rebuild (runs/18): the memory grid's
-halo, which gives the rails just above the six 64x256 memories the vias to
-M5 that they lacked (the whole IR miss sits on those rails; elsewhere VDD
-drops 1.1%), and the register-name synthesis change of runs/12, which took
-the rtl check from 1,638 unmatched registers to 6.
+The detailed router keeps each batch of workers until the batch ends, about
+45 GB at this size, so it needs a swap file on the 47 GB machine (runs/15).
 
-The picture shows the routed layout of the change order (flow variant
-`fp4n_eco`, runs/18, `make layout-picture`), M2 to M7 only, since the cell
-layers and the M8 and M9 supply straps cover the whole block.
+The picture shows the routed layout of the change order `base_eco`
+(runs/20, `make layout-picture`), M2 to M7 only, since the cell layers and
+the M8 and M9 supply straps cover the whole block.
 `doc/images/placement.png` shows the placed registers of the frozen RTL
 (runs/11) coloured by unit and the ten SRAMs in grey.
 
@@ -79,19 +69,22 @@ layers and the M8 and M9 supply straps cover the whole block.
 | Gate-level runs | all pass | 24 of 24 on the final netlist of `fp4n` | `make signoff-checks`, runs/17 |
 | Final netlist | equal to synthesis, clean structure and crossings | equiv, structure and crossings pass on the final database of `fp4n` | `make signoff-checks`, runs/17 |
 | RTL against netlist | proved or simulated equal | fails: 1,638 registers unmatched after register merges in synthesis; no difference in a lockstep run of three tests; a trial synthesis that keeps every register leaves 6; that change is in the flow and waits for the next rebuild | runs/12, runs/18 |
-| Core clock | 950 ps at SS | change order `fp4n_eco`, routed and extracted: setup WNS -155.0 ps, TNS -4,429.4 ps (152 endpoints), hold -12.3 ps (63 endpoints); before it (`fp4n`): -106.7 ps, -8,645.2 ps (314), hold -21.1 ps (134) | `make final-timing`, runs/16, runs/18 |
-| Placed cells | about 50,000 | 126,033 placed (runs/11); the tree stage of runs/16 adds 3,887 gate clones, 26 enable register copies, 25 memory feed repeaters and 5,928 hold buffers; the change order of runs/18 adds 2,987 (158,966 standard cells) | runs/11, runs/16, runs/18 |
+| Core clock | 950 ps at SS | clean rebuild, change order `base_eco`, routed and extracted: setup WNS -230.7 ps, TNS -10,888.6 ps (227 endpoints, 149 of them from the late-clocked Q buffer read pointers of `u_proc_0`), hold +3.5 ps; with the clock net split, before a route (`basec_eco`): -18.2 ps (9 endpoints), hold +5.0 ps. Change order `fp4n_eco`, routed and extracted: setup WNS -155.0 ps, TNS -4,429.4 ps (152 endpoints), hold -12.3 ps (63 endpoints); before it (`fp4n`): -106.7 ps, -8,645.2 ps (314), hold -21.1 ps (134) | `make final-timing`, runs/16, runs/18, runs/20 |
+| Placed cells | about 50,000 | 126,033 placed (runs/11); the tree stage of runs/16 adds 3,887 gate clones, 26 enable register copies, 25 memory feed repeaters and 5,928 hold buffers; the change order of runs/18 adds 2,987 (158,966 standard cells); clean rebuild `base_eco`: 161,726 placed standard cells | runs/11, runs/16, runs/18, runs/20 |
 | Utilization at floorplan | 46% | 46% | runs/10_rtl_freeze.rst |
 | Outline | aspect at most 1.25 | 278.1 x 278.1 um | flow/config.mk |
-| SLVT share | at most 35% | 9.0% of 155,979 placed standard cells, final database | `make slvt-share`, runs/16 |
+| SLVT share | at most 35% | 8.7% of 161,726 placed standard cells, final database of `base_eco` (`fp4n`: 9.0%) | `make slvt-share`, runs/16, runs/20 |
 | Static IR per rail | 2% | VDD 2.99% on the final layout of `fp4n` at the workload's power with the plan's bump sources, all of it on six rails above the memories that had no via to M5 (1.1% elsewhere); VSS within; the grid fix waits for the next rebuild | `make signoff-checks`, runs/16, runs/18 |
-| Two-minimum loop endpoints | positive setup slack at SS, no exceptions | 768 endpoints, worst +164.0 ps on the routed, extracted layout | `make final-two-min`, runs/16 |
-| Routing | no overflow, clean detailed route | global route: 0 overflow after 11 extra iterations, 2,880,245 um; detailed route: 7,737 markers after iterations 0 and 1 (2 h 12 min, fourteen threads); change order: 8,337 (2 h 20 min); clean rebuild: 0 overflow after 21 extra iterations, 3,009,129 um; 8,613 markers after iterations 0 and 1 (3 h 03 min, twelve threads) | runs/16, runs/18, runs/19 |
+| Two-minimum loop endpoints | positive setup slack at SS, no exceptions | 768 endpoints, worst +30.3 ps on the routed, extracted layout of `base_eco` (`fp4n`: +164.0 ps) | `make final-two-min`, runs/16, runs/20 |
+| Routing | no overflow, clean detailed route | global route: 0 overflow after 11 extra iterations, 2,880,245 um; detailed route: 7,737 markers after iterations 0 and 1 (2 h 12 min, fourteen threads); change order: 8,337 (2 h 20 min); clean rebuild: 0 overflow after 21 extra iterations, 3,009,129 um; 8,613 markers after iterations 0 and 1 (3 h 03 min, twelve threads); its change order `base_eco`: 9,486 (2 h 55 min) | runs/16, runs/18, runs/19, runs/20 |
 | Early sign-off | PARTIAL with every judged item passing | placement, constrained, exceptions, sdc pass on 3e4cd53 | `make ci-early` |
-| Scan chains | every chain shifts | 8 of 8 chains shift on the final netlist of runs/16 | `make final-scan-sim` |
+| Scan chains | every chain shifts | 8 of 8 chains shift on the final netlist of `base_eco` (runs/20) and of runs/16 | `make final-scan-sim` |
 | Sign-off | SIGNOFF PASS | not signed off. Full run on `fp4n` (runs/17): 20 checks pass; lvs (275 shorts), drc (12 of 15 rule groups), routing (6,450 rule markers, 500 shorts, no open), slack, electrical (363 pins), clocks (port skew 53.2 ps at FF), ir and rtl open. Partial run on the change order `fp4n_eco` (runs/18): SIGNOFF PARTIAL: structure, placement, equiv, power, parasitics, corners and macros pass; slack (-155.0 ps, hold -14.4 ps), electrical (8 pins, worst 0.334 ns), drc (11 of 14 rule items), clocks (port skew passes, clock slew 245 ps at 13 moved port registers) and lvs (294 shorts) open; routing and the rest not run | `make signoff-checks`, runs/17; `signoff run --only`, runs/18 |
 
-Figures come from the runs named. Those of runs/19 come from the change
+Figures come from the runs named. Those of runs/20 come from the clean
+rebuild of 65d435e with the change order scripts of 0170ca9 (`base_eco`),
+the project's checks on it with the fixes of c6b1227, 1022db0 and 63e143a,
+and the clock net split of 35a395c as a trial (`basec_eco`). Those of runs/19 come from the change
 order scripts of 1dada21 on the detailed route of `fp4n` (flow variant
 `fp4t`) and from the clean rebuild of 65d435e. Those of runs/18 come from the change order scripts of b108362 on the detailed route of `fp4n` (flow variant `fp4n_eco`), and its partial sign-off ran on the tree of e4786bb; the trial floorplan of the grid fix used the flow of 8f828a1. The sign-off figures of runs/17 come from the
 layout of runs/16 judged at commit cc00880 (recorded in 7b87245), and those of the change order
@@ -152,36 +145,26 @@ with `fallocate -l 64G /var/cache/swapfile`, `chmod 600`, `mkswap` and
 
 Open items with their figures are listed in `signoff/pending`. The main ones:
 
-- Sign-off: the full run on `fp4n` (runs/17) found lvs (275 shorts), drc,
-  routing (6,450 rule markers, 500 shorts), slack, electrical, clocks, IR
-  and rtl open; `runs/signoff.csv` records that run. On the change order
-  `fp4n_eco` only part of sign-off has run (runs/18): slack, electrical,
-  drc, lvs (294 shorts) and clocks (clock slew at the 13 moved port
-  registers) are open there, and routing and the rest were not run.
-- Timing on `fp4n_eco`, routed and extracted: setup -155.0 ps (TNS
-  -4,429.4 ps, 152 endpoints, three quarters from the Q buffer read
-  pointers), hold -14.4 ps at FF (64 endpoints). The worst setup path runs
-  through a buffer that the change order's repair sized without its wire;
-  new nets of the repair need a wire estimate, or a second round of repair
-  on the extracted result.
+- Sign-off of the clean rebuild: `signoff run --record` on `base_eco` was
+  stopped at the end of a session before its verdict (runs/20); the
+  project's own checks passed on it. The latest verdict is that of `fp4n`
+  (runs/17): lvs (275 shorts), drc, routing (6,450 rule markers, 500
+  shorts), slack, electrical, clocks, IR and rtl open; `runs/signoff.csv`
+  records that run.
+- Timing of `base_eco`, routed and extracted: setup -230.7 ps (TNS
+  -10,888.6 ps, 227 endpoints), hold +3.5 ps. The cause is one register
+  clock net that the router took 327.6 um over a 129 um span (runs/20).
+  The change order's clock net split takes the merged view after its
+  second round to -18.2 ps at 9 endpoints; it has not been routed or
+  signed off. The tree stage still builds level-5 register tree nets of
+  115 to 140 um on one driver.
 - Detailed routing is not clean. The flow and the change order stop the
-  router after iterations 0 and 1 (about 2 h 20 min on fourteen threads),
-  which leave about 8,000 markers (8,337 in `fp4n_eco`), led by end-of-line
-  keep-out on M2 and metal spacing on M3. More iterations need a session of
-  their own.
-- The grid fix for IR and the register-name synthesis change for rtl are in
-  the flow, and reach sign-off only with the full rebuild. `make signoff`
-  from a clean checkout of 65d435e runs in a build of its own (runs/19): it
-  has passed synthesis, placement, the clock tree, the global route (0
-  overflow, but setup -182.1 ps and hold -134.4 ps at the global route,
-  against -48.6 and -12.1 for `fp4n`, cause not yet read) and the detailed
-  route (8,613 markers after iterations 0 and 1, 3 h 03 min on twelve
-  threads). Extracted, it reads setup -220.0 ps (TNS -38,203.0 ps, 923
-  endpoints) and hold -158.8 ps (354), far worse than `fp4n`; the change
-  order and sign-off remain. The flow to the
-  detailed route takes about 5 hours here, the change order about 3 and
-  sign-off nearly 3, so the run spans sessions; make picks up at the last
-  stage written, and a fresh checkout keeps the build's stages as long as
-  the content of their inputs is unchanged.
-- The cell count is about three times the planned 50,000 (158,966 standard
-  cells in `fp4n_eco`).
+  router after iterations 0 and 1 (about 3 hours on twelve threads), which
+  leave 8,000 to 9,500 markers (9,486 in `base_eco`), led in earlier runs
+  by end-of-line keep-out on M2 and metal spacing on M3. More iterations
+  need a session of their own.
+- `make signoff` from a clean checkout takes about 11.5 hours here (flow
+  about 5, change order and its route about 3.5, sign-off about 3), more
+  than one session; make resumes at the last stage written.
+- The cell count is about three times the planned 50,000 (161,726 placed
+  standard cells in `base_eco`).
