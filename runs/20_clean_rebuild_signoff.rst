@@ -7,6 +7,10 @@ Command
 ::
 
    make signoff FLOW_CORES=12    # clean checkout of 65d435e, build of its own (runs/19)
+   make final-check-floorplan FLOW_VARIANT=base_eco
+   make final-scan-sim FLOW_VARIANT=base_eco
+   make final-timing FLOW_VARIANT=base_eco FLOW_CORES=2
+   make layout-picture FLOW_VARIANT=base_eco
 
 The run of runs/19 was resumed in the same build after ``git pull`` to 2d1122d: make found the
 stages to the detailed route up to date and started at the change order. Its detailed route
@@ -173,6 +177,40 @@ scan shift                     pass    8 of 8 chains shift (4,056 to 4,057 flops
                                        fabric_clk), 1,114 s (after the fix above)
 =============================  ======  ==============================================================
 
+``signoff run --record`` had printed the lines below at 12:46, 68 minutes after it started,
+and was stopped with the session at its end. The routing, slack, clocks, electrical, power, ir,
+parasitics, corners, crossings and SDC checks had not finished, so there is no verdict and
+``runs/signoff.csv`` still records ``fp4n``:
+
+==========  ======  =========  ================================================================
+Check       Result  Time (s)   Figure or first miss
+==========  ======  =========  ================================================================
+size        PASS    89
+design      PASS    100
+bench       PASS    128        16 of 16
+structure   PASS    144
+coverage    PASS    270
+placement   PASS    541
+equiv       PASS    1,771      compared with scan_en and test_mode at 0
+gatesim     PASS    2,536      24 of 24
+mutants     PASS    2,682
+rtl         OPEN    3,393      7,133 of 28,476 registers' next states differ; 97 registers of the
+                               RTL and 119 of the netlist (the tree stage's enable copies, such
+                               as ``u_packer.tag_valid_q2_reg_en0``) have no partner, and every
+                               difference comes through them (``fp4n``: 7,808)
+drc         OPEN    3,694      11 of 14 rule items in 157 of 784 windows: M4 spacing (88, 72),
+                               M4 bends (70), V4 spacing (32), fewer on M3, M5, V3, V5, V6
+lvs         OPEN    3,860      350 shorts, VDD and VSS to signal nets among them (``fp4n_eco``:
+                               294)
+grid        PASS    4,055
+lock        N/A     0          the clone has no locked limits beside it to compare
+==========  ======  =========  ================================================================
+
+The rtl check keeps failing after the synthesis that keeps register names: on the final netlist
+the enable register copies of the tree stage and 97 RTL registers, among them
+``u_proc_1.shift[*][*]``, have no partner. Listing the copies, or naming them so that the check
+pairs them, is the next step for that item.
+
 Clock net split, trial
 ----------------------
 
@@ -206,7 +244,13 @@ without it.
 Open
 ----
 
-- A clock net routed far beyond its span is not caught before sign-off. Candidates for the
-  next rebuild: buffers at a set distance on the register tree's long levels in the tree stage,
-  so that no level-5 net spans 115 to 140 um on one driver, and a change order step that
-  buffers any clock net whose extracted slew exceeds the limit before it repairs hold.
+- No verdict on ``base_eco``: its ``signoff run --record`` needs about 3 hours and was stopped
+  with the session. ``make signoff-checks FLOW_VARIANT=base_eco`` in that build gives it; the
+  change order steps of ``make signoff`` now run again, since ``eco.tcl`` changed.
+- The clock net split is judged before its detailed route only.
+- A clock net routed far beyond its span is caught only by the change order. The tree stage
+  builds level-5 register tree nets of 115 to 140 um on one ``BUFx16f``; buffers at a set
+  distance there would leave the router less to detour.
+- The rtl check: the enable register copies and 97 RTL registers have no partner (above).
+- Signal slew misses of up to 386 ps against 320 ps at ``_124057_/C`` and other pins survive
+  both repair rounds in both variants; why the repair leaves them was not read.

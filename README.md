@@ -79,7 +79,7 @@ the M8 and M9 supply straps cover the whole block.
 | Routing | no overflow, clean detailed route | global route: 0 overflow after 11 extra iterations, 2,880,245 um; detailed route: 7,737 markers after iterations 0 and 1 (2 h 12 min, fourteen threads); change order: 8,337 (2 h 20 min); clean rebuild: 0 overflow after 21 extra iterations, 3,009,129 um; 8,613 markers after iterations 0 and 1 (3 h 03 min, twelve threads); its change order `base_eco`: 9,486 (2 h 55 min) | runs/16, runs/18, runs/19, runs/20 |
 | Early sign-off | PARTIAL with every judged item passing | placement, constrained, exceptions, sdc pass on 3e4cd53 | `make ci-early` |
 | Scan chains | every chain shifts | 8 of 8 chains shift on the final netlist of `base_eco` (runs/20) and of runs/16 | `make final-scan-sim` |
-| Sign-off | SIGNOFF PASS | not signed off. Full run on `fp4n` (runs/17): 20 checks pass; lvs (275 shorts), drc (12 of 15 rule groups), routing (6,450 rule markers, 500 shorts, no open), slack, electrical (363 pins), clocks (port skew 53.2 ps at FF), ir and rtl open. Partial run on the change order `fp4n_eco` (runs/18): SIGNOFF PARTIAL: structure, placement, equiv, power, parasitics, corners and macros pass; slack (-155.0 ps, hold -14.4 ps), electrical (8 pins, worst 0.334 ns), drc (11 of 14 rule items), clocks (port skew passes, clock slew 245 ps at 13 moved port registers) and lvs (294 shorts) open; routing and the rest not run | `make signoff-checks`, runs/17; `signoff run --only`, runs/18 |
+| Sign-off | SIGNOFF PASS | not signed off. Clean rebuild `base_eco` (runs/20), run stopped before its verdict: size, design, bench, structure, coverage, placement, equiv, gatesim (24 of 24), mutants and grid pass; rtl (7,133 registers), drc (11 of 14 rule items) and lvs (350 shorts) open; the rest unfinished. Full run on `fp4n` (runs/17): 20 checks pass; lvs (275 shorts), drc (12 of 15 rule groups), routing (6,450 rule markers, 500 shorts, no open), slack, electrical (363 pins), clocks (port skew 53.2 ps at FF), ir and rtl open. Partial run on the change order `fp4n_eco` (runs/18): SIGNOFF PARTIAL: structure, placement, equiv, power, parasitics, corners and macros pass; slack (-155.0 ps, hold -14.4 ps), electrical (8 pins, worst 0.334 ns), drc (11 of 14 rule items), clocks (port skew passes, clock slew 245 ps at 13 moved port registers) and lvs (294 shorts) open; routing and the rest not run | `make signoff-checks`, runs/17, runs/20; `signoff run --only`, runs/18 |
 
 Figures come from the runs named. Those of runs/20 come from the clean
 rebuild of 65d435e with the change order scripts of 0170ca9 (`base_eco`),
