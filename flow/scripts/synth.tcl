@@ -17,6 +17,23 @@ scratchpad -set flatten.separator $::env(SYNTH_HIER_SEPARATOR)
 set synth_args [list {*}$::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -flatten -top $top -run :coarse {*}$synth_args
 
+# memory widths, for the names of their bits below
+set memories {}
+set modules {}
+foreach item [split [string trim [tee -q -s result.string select -list */m:*]] "\n"] {
+  set module [string range $item 0 [expr {[string first / $item] - 1}]]
+  if {$module ni $modules} { lappend modules $module }
+}
+foreach module $modules {
+  foreach line [split [tee -q -s result.string dump $module/m:*] "\n"] {
+    if {[regexp {^\s*memory (.*) \\(\S+)$} $line -> params memid]} {
+      set width 1
+      regexp {width (\d+)} $params -> width
+      lappend memories $module $memid $width
+    }
+  }
+}
+
 # one flip-flop for every register bit of the RTL
 # Registers are split into bits before wreduce and kept to the end of synthesis, so that neither
 # wreduce nor opt_merge folds equal registers together. -nordff keeps memory_dff from pulling
@@ -48,6 +65,26 @@ setundef -zero
 abc {*}$abc_args
 splitnets
 opt_clean -purge
+
+# An unpacked array's bits come out as NAME[0][word * width + bit]; the RTL names them
+# NAME[word][bit], or NAME[word] for one bit.
+foreach {module memid width} $memories {
+  set prefix "$memid\[0\]\["
+  foreach cell [split [string trim [tee -q -s result.string select -list $module/c:*_reg]] "\n"] {
+    set name [string range $cell [string length $module/] end]
+    if {[string first $prefix $name] != 0} continue
+    if {![regexp {^(\d+)\]_reg$} [string range $name [string length $prefix] end] -> k]} continue
+    if {$width == 1} {
+      set new "$memid\[$k\]_reg"
+    } else {
+      set new "$memid\[[expr {$k / $width}]\]\[[expr {$k % $width}]\]_reg"
+    }
+    yosys cd $module
+    yosys rename "\\$name" "\\$new"
+    yosys cd ..
+  }
+}
+
 hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
 insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
 
