@@ -91,6 +91,8 @@ Record                      Stage reached           WNS (ps)  TNS (ps)   Hold (p
                             (base_eco)
 20_clean_rebuild_signoff    clock net split trial,  -18.2     -79.4      +5.0        -                -       -
                             round 2 (basec_eco)
+21_base_eco_verdict         sign-off of base_eco,   -230.7    -10,900    +3.5        -                8,213   27,542.6
+                            SIGNOFF OPEN
 ==========================  ======================  ========  =========  ==========  ===============  ======  ===================
 
 (1) Not meaningful: the port budgets were not re-read after the stock clock tree step.
@@ -101,4 +103,4 @@ in one session, and hold is the worse of the two (SS in the hold paths read on t
 run 13). Runs 07 and 08 used the RTL of c526011, whose netlist lost four rotator lanes in
 synthesis (runs/09). The global route figures of runs 13 to 15 use global route parasitics after
 the hook named in each record, with no timing repair. The DRC column counts the detailed router's
-own markers, except for the sign-off row of run 17, which gives sign-off's routing check.
+own markers, except for the sign-off rows of runs 17 and 21, which give sign-off's routing check.
