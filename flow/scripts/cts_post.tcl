@@ -1,3 +1,6 @@
+source $::env(LDPC_FLOW_DIR)/scripts/tree_macro_side.tcl
+move_tree_buffers_off_macro_sides 4.0 10.0
+
 # sram clock pins onto the register tree
 proc driver_inst {net} {
   foreach iterm [$net getITerms] {
