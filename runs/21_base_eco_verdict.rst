@@ -10,6 +10,7 @@ Command
    make floorplan FLOW_VARIANT=rtlnm FLOW_CORES=2         # trial synthesis with the names fix, 39a783f
    signoff run <copy, [files] odb = rtlnm/2_floorplan.odb> --only rtl -D variant=rtlnm -j 2
    make eco-fanout eco-route eco-finish FLOW_VARIANT=basec FLOW_CORES=10   # clock split trial
+   ORFS do-4_1_cts FLOW_VARIANT=basetm NUM_CORES=4   # tree stage trial on base/3_place.odb, 79913c3
 
 ``make signoff-checks`` ran in the build of the clean checkout of runs/19 and runs/20 after
 ``git pull`` to 2b6a744 (scripts of the checks only; the change order's steps do not run in
@@ -104,8 +105,8 @@ Netlist                                            rtl check
 ``base_eco``, final database                       7,133 of 28,476 registers differ; 97 RTL
                                                    and 119 netlist registers without partner
 copy of that database with the 56 array bits       6 of 28,534 differ; the enable copies are
-renamed by hand (``NAME[word][bit]``)              paired; 1 RTL register without partner,
-                                                   ``pk_word[5]``
+renamed to ``NAME[word][bit]`` by a one-off        paired; 1 RTL register without partner,
+script                                             ``pk_word[5]``
 same, with ``pk_word[5]`` under ``[[retimed]]``    ERROR: nothing behind ``[[retimed]]``
                                                    changed in the random cycles
 trial synthesis ``rtlnm`` (39a783f), floorplan     6 of 28,565 differ, all behind
@@ -150,9 +151,42 @@ legalization moves it to the nearest row outside, on the far side of the memory 
 The same stack holds the worst static drop of both rails (VDD 15.9 mV at ``clkbuf_5_2_0``, VSS
 15 mV at ``clkbuf_5_3_0``, both at 83.86, 73.7 um), and the worst port register
 (``u_packer/cw_count[2]_reg``, 88.6 ps later than the mean) hangs on the change order's port
-clock buffer at 42.1, 10.8 um, fed from ``clknet_5_1_0`` of that stack. Not done: the fix belongs
-in the tree stage (buffers that land on a memory placed on the side of their loads, or
-blockages over the memories during the tree build) and needs a rebuild from the tree on.
+clock buffer at 42.1, 10.8 um, fed from ``clknet_5_1_0`` of that stack.
+
+``flow/scripts/tree_macro_side.tcl``, first in the tree stage's hook (79913c3), takes each tree
+buffer that stands within 4 um of a memory and moves it to the point of that memory's edge
+nearest the centre of its loads, when that is at least 10 um nearer; leaves go first, then the
+levels towards the root, and the hook's later legalization places them. Trial ``basetm``: the
+ORFS tree step (``do-4_1_cts``, four threads, 53 min) with the scripts of 79913c3 on the clean
+rebuild's placement (``base/3_place.odb``). It moved 28 buffers:
+
+=================================  ===========  ============  ===================================
+Tree net                           ``base``     ``basetm``    note
+=================================  ===========  ============  ===================================
+``clknet_5_1_0_core_clk_regs``     123.4 um     53.4 um       half perimeter of its pins
+``clknet_5_0_0_core_clk_regs``     96.4 um      57.0 um
+``clknet_5_3_0_core_clk_regs``     78.6 um      39.1 um
+``clknet_5_7_0_core_clk_regs``     84.3 um      43.5 um
+``clknet_2_0_1_core_clk_regs``     67.5 um      105.1 um      four loads; its level-4 loads moved
+``clknet_2_0_0_core_clk_regs``     48.1 um      82.1 um       one load
+all 236 tree nets                  10,328.0 um  10,411.3 um
+=================================  ===========  ============  ===================================
+
+=================================================  ==========  ==========
+After the tree stage (placement parasitics)        ``base``    ``basetm``
+=================================================  ==========  ==========
+setup WNS (SS)                                     -84.6 ps    -87.0 ps
+setup TNS                                          -1,040.7    -1,188.0
+hold WNS                                           +4.6 ps     +3.8 ps
+hold buffers added after the tree                  6,020       5,655
+setup skew (``report_clock_skew``, first report)   231.75 ps   234.89 ps
+=================================================  ==========  ==========
+
+The many-pin level-5 nets get shorter and the few-pin upper nets longer; on placement
+parasitics setup and skew are within a few ps of ``base``. The detour of
+``clknet_5_27_0_core_clk_regs`` (runs/20) is not a memory edge case and is not touched. Not done:
+global route and route of the trial, where the change is to be judged; it reaches sign-off with
+the next rebuild.
 
 Clock net split, detailed route
 -------------------------------

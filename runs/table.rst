@@ -93,6 +93,8 @@ Record                      Stage reached           WNS (ps)  TNS (ps)   Hold (p
                             round 2 (basec_eco)
 21_base_eco_verdict         sign-off of base_eco,   -230.7    -10,900    +3.5        -                8,213   27,542.6
                             SIGNOFF OPEN
+21_base_eco_verdict         tree stage trial        -87.0     -1,188.0   +3.8        -                -       -
+                            (basetm)
 ==========================  ======================  ========  =========  ==========  ===============  ======  ===================
 
 (1) Not meaningful: the port budgets were not re-read after the stock clock tree step.

@@ -26,9 +26,10 @@ route take about 5 hours here, the change order and its route about 3.5 and
 the sign-off checks about 3, so the run spans sessions; make resumes at the
 last stage written, and a stage runs again only when the content of its
 inputs changes. That run's change order variant `base_eco` (scripts of
-0170ca9) routed with 9,486 markers after two iterations, and the project's
-own checks pass on it; its `signoff run --record` was stopped at the end of
-a session before its verdict (runs/20).
+0170ca9) routed with 9,486 markers after two iterations; its sign-off,
+resumed in the same build with the checks of 2b6a744, reads SIGNOFF OPEN
+with 19 checks passing and every miss listed in `signoff/pending`, and the
+project's own checks pass on it (runs/21).
 
 The rebuild's timing is worse than that of the earlier layout `fp4n`
 (runs/16 to runs/18): the router took one level-5 net of the register clock
@@ -37,17 +38,24 @@ of 522 ps, and their registers hold the worst hold endpoints. Its change
 order read -151.9 ps at 74 endpoints after its second round. The change
 order now gives such clock nets a buffer amid their slow loads before it
 repairs; on the same route, before a detailed route, its second round reads
--18.2 ps at 9 endpoints (runs/20).
+-18.2 ps at 9 endpoints (runs/20). The cause lies in the tree stage: tree
+buffers that the builder set over a memory were legalized onto the memory's
+far edge from their loads, six of them stacked at one point beside
+`u_post_ram_2`, which also holds the worst static drop and feeds the worst
+port register. The tree stage now moves such buffers to the memory edge
+nearest their loads; in a trial of the tree stage that shortens the stacked
+nets by half at about the same timing, and it waits for the next rebuild
+(runs/21).
 
-The latest sign-off verdict is that of `fp4n` (runs/17, recorded in
-`runs/signoff.csv`): 20 checks pass, among them equivalence, gate-level runs,
-crossings, coverage, mutants, grid, power and the SDC checks; lvs, drc,
-routing, slack, electrical, clocks, ir and rtl are open with their figures
-in `signoff/pending`. The rebuild carries the memory grid's halo, which
-gives the rails above the six 64x256 memories the vias to M5 whose absence
-held the whole IR miss of `fp4n`, and the synthesis that keeps register
-names, which took the rtl check from 1,638 unmatched registers to 6 in a
-trial (runs/18).
+The latest sign-off verdict is that of `base_eco` (runs/21, recorded in
+`runs/signoff.csv`): 19 checks pass, among them equivalence, gate-level runs,
+crossings, coverage, mutants, grid, power and the SDC checks; rtl, routing,
+ir, drc, lvs, slack, clocks and electrical are open with their figures in
+`signoff/pending`. The memory grid's halo took the static drop from 2.99%
+(`fp4n`) to 2.27%. The rtl check fails on 7,133 registers through the bits
+of two unpacked arrays, which synthesis named by flat index; synthesis now
+gives them the RTL's names, which leaves 6 registers behind one bit that
+synthesis ties to 1 (trial, runs/21).
 
 The detailed router keeps each batch of workers until the batch ends, about
 45 GB at this size, so it needs a swap file on the 47 GB machine (runs/15).
@@ -66,22 +74,24 @@ the M8 and M9 supply straps cover the whole block.
 | Freeze cycles per codeword | plan about 36 | 62 | `+test=workload` |
 | Testbench runs | all pass | 12 of 12, bit-exact against the model | `signoff run --only lock,design,bench` |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass; 28 of 30 and 17 of 20 | `signoff run --only coverage,mutants` on 3e4cd53 |
-| Gate-level runs | all pass | 24 of 24 on the final netlist of `fp4n` | `make signoff-checks`, runs/17 |
-| Final netlist | equal to synthesis, clean structure and crossings | equiv, structure and crossings pass on the final database of `fp4n` | `make signoff-checks`, runs/17 |
-| RTL against netlist | proved or simulated equal | fails: 1,638 registers unmatched after register merges in synthesis; no difference in a lockstep run of three tests; a trial synthesis that keeps every register leaves 6; that change is in the flow and waits for the next rebuild | runs/12, runs/18 |
-| Core clock | 950 ps at SS | clean rebuild, change order `base_eco`, routed and extracted: setup WNS -230.7 ps, TNS -10,888.6 ps (227 endpoints, 149 of them from the late-clocked Q buffer read pointers of `u_proc_0`), hold +3.5 ps; with the clock net split, before a route (`basec_eco`): -18.2 ps (9 endpoints), hold +5.0 ps. Change order `fp4n_eco`, routed and extracted: setup WNS -155.0 ps, TNS -4,429.4 ps (152 endpoints), hold -12.3 ps (63 endpoints); before it (`fp4n`): -106.7 ps, -8,645.2 ps (314), hold -21.1 ps (134) | `make final-timing`, runs/16, runs/18, runs/20 |
+| Gate-level runs | all pass | 24 of 24 on the final netlist of `base_eco` (`fp4n`: 24 of 24) | `make signoff-checks`, runs/17, runs/21 |
+| Final netlist | equal to synthesis, clean structure and crossings | equiv, structure and crossings pass on the final database of `base_eco` (and of `fp4n`) | `make signoff-checks`, runs/17, runs/21 |
+| RTL against netlist | proved or simulated equal | fails on `base_eco`: 7,133 of 28,476 registers, through the bits of the processors' unpacked arrays, which synthesis named by flat index; with the synthesis of 39a783f, which gives them the RTL's names, 6 of 28,565 on the floorplan of a trial, behind `pk_word[5]`, which synthesis ties to 1 | `make signoff-checks`, runs/21; trial `rtlnm`, runs/21 |
+| Core clock | 950 ps at SS | clean rebuild, change order `base_eco`, routed and extracted: setup WNS -230.7 ps, TNS -10,888.6 ps (227 endpoints, 149 of them from the late-clocked Q buffer read pointers of `u_proc_0`), hold +3.5 ps; sign-off on it: SS -230.7 ps (229 endpoints), TT -14.4 ps (1), hold +3.5 ps; with the clock net split, before a route (`basec_eco`): -18.2 ps (9 endpoints), hold +5.0 ps. Change order `fp4n_eco`, routed and extracted: setup WNS -155.0 ps, TNS -4,429.4 ps (152 endpoints), hold -12.3 ps (63 endpoints); before it (`fp4n`): -106.7 ps, -8,645.2 ps (314), hold -21.1 ps (134) | `make final-timing`, runs/16, runs/18, runs/20; `make signoff-checks`, runs/21 |
 | Placed cells | about 50,000 | 126,033 placed (runs/11); the tree stage of runs/16 adds 3,887 gate clones, 26 enable register copies, 25 memory feed repeaters and 5,928 hold buffers; the change order of runs/18 adds 2,987 (158,966 standard cells); clean rebuild `base_eco`: 161,726 placed standard cells | runs/11, runs/16, runs/18, runs/20 |
 | Utilization at floorplan | 46% | 46% | runs/10_rtl_freeze.rst |
 | Outline | aspect at most 1.25 | 278.1 x 278.1 um | flow/config.mk |
 | SLVT share | at most 35% | 8.7% of 161,726 placed standard cells, final database of `base_eco` (`fp4n`: 9.0%) | `make slvt-share`, runs/16, runs/20 |
-| Static IR per rail | 2% | VDD 2.99% on the final layout of `fp4n` at the workload's power with the plan's bump sources, all of it on six rails above the memories that had no via to M5 (1.1% elsewhere); VSS within; the grid fix waits for the next rebuild | `make signoff-checks`, runs/16, runs/18 |
+| Static IR per rail | 2% | VDD 2.27% (15.9 mV), VSS 2.14% (15 mV) on the final layout of `base_eco` at the workload's power (186.7 mW) with the plan's bump sources, both at a stack of clock tree buffers beside `u_post_ram_2`; `fp4n`: VDD 2.99%, from rails without vias to M5 | `make signoff-checks`, runs/16, runs/21 |
 | Two-minimum loop endpoints | positive setup slack at SS, no exceptions | 768 endpoints, worst +30.3 ps on the routed, extracted layout of `base_eco` (`fp4n`: +164.0 ps) | `make final-two-min`, runs/16, runs/20 |
-| Routing | no overflow, clean detailed route | global route: 0 overflow after 11 extra iterations, 2,880,245 um; detailed route: 7,737 markers after iterations 0 and 1 (2 h 12 min, fourteen threads); change order: 8,337 (2 h 20 min); clean rebuild: 0 overflow after 21 extra iterations, 3,009,129 um; 8,613 markers after iterations 0 and 1 (3 h 03 min, twelve threads); its change order `base_eco`: 9,486 (2 h 55 min) | runs/16, runs/18, runs/19, runs/20 |
+| Routing | no overflow, clean detailed route | global route: 0 overflow after 11 extra iterations, 2,880,245 um; detailed route: 7,737 markers after iterations 0 and 1 (2 h 12 min, fourteen threads); change order: 8,337 (2 h 20 min); clean rebuild: 0 overflow after 21 extra iterations, 3,009,129 um; 8,613 markers after iterations 0 and 1 (3 h 03 min, twelve threads); its change order `base_eco`: 9,486 (2 h 55 min); sign-off's check of `base_eco`: no open net, 663 shorts, 8,213 rule markers in 30 rule and layer groups | runs/16, runs/18, runs/19, runs/20, runs/21 |
 | Early sign-off | PARTIAL with every judged item passing | placement, constrained, exceptions, sdc pass on 3e4cd53 | `make ci-early` |
 | Scan chains | every chain shifts | 8 of 8 chains shift on the final netlist of `base_eco` (runs/20) and of runs/16 | `make final-scan-sim` |
-| Sign-off | SIGNOFF PASS | not signed off. Clean rebuild `base_eco` (runs/20), run stopped before its verdict: size, design, bench, structure, coverage, placement, equiv, gatesim (24 of 24), mutants and grid pass; rtl (7,133 registers), drc (11 of 14 rule items) and lvs (350 shorts) open; the rest unfinished. Full run on `fp4n` (runs/17): 20 checks pass; lvs (275 shorts), drc (12 of 15 rule groups), routing (6,450 rule markers, 500 shorts, no open), slack, electrical (363 pins), clocks (port skew 53.2 ps at FF), ir and rtl open. Partial run on the change order `fp4n_eco` (runs/18): SIGNOFF PARTIAL: structure, placement, equiv, power, parasitics, corners and macros pass; slack (-155.0 ps, hold -14.4 ps), electrical (8 pins, worst 0.334 ns), drc (11 of 14 rule items), clocks (port skew passes, clock slew 245 ps at 13 moved port registers) and lvs (294 shorts) open; routing and the rest not run | `make signoff-checks`, runs/17, runs/20; `signoff run --only`, runs/18 |
+| Sign-off | SIGNOFF PASS | not signed off. `base_eco` (runs/21): SIGNOFF OPEN, 19 checks pass; rtl (7,133 registers), routing (663 shorts, 8,213 rule markers, no open), ir (VDD 2.27%, VSS 2.14%), drc (11 of 14 rule items), lvs (350 shorts), slack (SS -230.7 ps, TT -14.4 ps; hold +3.5 ps), clocks (port skew 88.6 ps at SS) and electrical (slew at 12 to 16 pins, worst 0.520 ns) open. `fp4n` (runs/17): 20 checks pass, the same eight open | `make signoff-checks`, runs/17, runs/21 |
 
-Figures come from the runs named. Those of runs/20 come from the clean
+Figures come from the runs named. Those of runs/21 come from `make signoff-checks` with the
+scripts of 2b6a744 on the final layout of `base_eco` (runs/20), from the synthesis of 39a783f
+in the trial `rtlnm`, and from the tree stage of 79913c3 in the trial `basetm`. Those of runs/20 come from the clean
 rebuild of 65d435e with the change order scripts of 0170ca9 (`base_eco`),
 the project's checks on it with the fixes of c6b1227, 1022db0 and 63e143a,
 and the clock net split of 35a395c as a trial (`basec_eco`). Those of runs/19 come from the change
@@ -145,26 +155,28 @@ with `fallocate -l 64G /var/cache/swapfile`, `chmod 600`, `mkswap` and
 
 Open items with their figures are listed in `signoff/pending`. The main ones:
 
-- Sign-off of the clean rebuild: `signoff run --record` on `base_eco` was
-  stopped at the end of a session before its verdict (runs/20); the
-  project's own checks passed on it. The latest verdict is that of `fp4n`
-  (runs/17): lvs (275 shorts), drc, routing (6,450 rule markers, 500
-  shorts), slack, electrical, clocks, IR and rtl open; `runs/signoff.csv`
-  records that run.
-- Timing of `base_eco`, routed and extracted: setup -230.7 ps (TNS
-  -10,888.6 ps, 227 endpoints), hold +3.5 ps. The cause is one register
-  clock net that the router took 327.6 um over a 129 um span (runs/20).
-  The change order's clock net split takes the merged view after its
-  second round to -18.2 ps at 9 endpoints; it has not been routed or
-  signed off. The tree stage still builds level-5 register tree nets of
-  115 to 140 um on one driver.
+- Sign-off of the clean rebuild's change order `base_eco` (runs/21):
+  SIGNOFF OPEN with rtl, routing, ir, drc, lvs, slack, clocks and
+  electrical open; `runs/signoff.csv` records that run.
+- Timing of `base_eco`: setup -230.7 ps at SS and -14.4 ps at TT, hold
+  +3.5 ps. The cause is the register clock tree: tree buffers legalized on
+  the far side of a memory from their loads and one net that the router
+  took 327.6 um over a 129 um span (runs/20, runs/21). The same buffers
+  hold the worst static drop (VDD 2.27%) and feed the worst port register
+  (88.6 ps of port skew). The change order's clock net split (-18.2 ps at
+  9 endpoints before its route) and the tree stage's buffer move (runs/21)
+  are not yet routed or signed off; the clock split's route was stopped
+  in iteration 1 to leave memory to a sign-off run.
+- The rtl check: the synthesis of 39a783f names the array bits as the RTL
+  does, which waits for the next rebuild; `pk_word[5]`, which synthesis
+  ties to 1, still leaves 6 registers without a proof.
 - Detailed routing is not clean. The flow and the change order stop the
   router after iterations 0 and 1 (about 3 hours on twelve threads), which
   leave 8,000 to 9,500 markers (9,486 in `base_eco`), led in earlier runs
   by end-of-line keep-out on M2 and metal spacing on M3. More iterations
   need a session of their own.
 - `make signoff` from a clean checkout takes about 11.5 hours here (flow
-  about 5, change order and its route about 3.5, sign-off about 3), more
+  about 5, change order and its route about 3.5, sign-off 3 to 4), more
   than one session; make resumes at the last stage written.
 - The cell count is about three times the planned 50,000 (161,726 placed
   standard cells in `base_eco`).
