@@ -83,3 +83,8 @@ load_ff = 5
 figure = "interval_cycles_x_processors"
 value = "bench_interval_cycles * bench_processors"
 max = 3800
+
+# outline fixed at RTL freeze: 278.10 x 278.10 um, 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 77340
