@@ -22,6 +22,7 @@ CHECK_FLOORPLAN = openroad -python -exit flow/scripts/check_floorplan.py --floor
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(strip $(1)) RUN_LOG_NAME_STEM=$(strip $(2))
 
 .PHONY: synth floorplan place cts grt route final ci-flow early check-floorplan check-floorplan-test ir flow-clean layout-picture \
+	layout-picture-test \
 	rail-check rail-check-test \
 	tile-density final-timing flow-tools-test
 
@@ -118,11 +119,19 @@ final-timing:
 tile-density:
 	CHECK_ODB=$(FLOW_RESULTS)/4_cts.odb openroad -no_init -exit flow/scripts/tile_density.tcl
 
-# routed layout from the GDS in the platform's layer colours
+# cell density, macros, keep-out and clock tree of a routed database
+LAYOUT_ODB ?= $(FLOW_RESULTS)/6_final.odb
+LAYOUT_PNG ?= doc/images/layout.png
 layout-picture:
-	$(or $(PYTHON_EXE),python3) flow/scripts/layout_picture.py --gds $(FLOW_RESULTS)/6_final.gds \
-		--layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --out doc/images/layout.png \
-		--show M2 M3 M4 M5 M6 M7
+	openroad -python -exit flow/scripts/layout_picture.py --odb $(LAYOUT_ODB) --out $(LAYOUT_PNG)
+
+# The picture must stop on a database that is not there.
+layout-picture-test:
+	mkdir -p $(CURDIR)/build/layout_picture_test
+	! openroad -python -exit flow/scripts/layout_picture.py --odb $(CURDIR)/build/layout_picture_test/none.odb \
+		--out $(CURDIR)/build/layout_picture_test/none.png > $(CURDIR)/build/layout_picture_test/missing.log 2>&1
+	grep -q "^FAIL: layout_picture: missing input .*none.odb" $(CURDIR)/build/layout_picture_test/missing.log
+	@echo "layout-picture rejected the missing database"
 
 # feed points of the top level's bumps for sign-off's drop analysis, from the floorplan's grid
 power-sources: floorplan

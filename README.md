@@ -60,9 +60,11 @@ synthesis ties to 1 (trial, runs/21).
 The detailed router keeps each batch of workers until the batch ends, about
 45 GB at this size, so it needs a swap file on the 47 GB machine (runs/15).
 
-The picture shows the routed layout of the change order `base_eco`
-(runs/20, `make layout-picture`), M2 to M7 only, since the cell layers and
-the M8 and M9 supply straps cover the whole block.
+The picture is drawn from the final database of the change order
+`base_eco` (`make layout-picture`). It shows the logic cell area per 5 um
+tile, the ten SRAMs with their pin faces, the keep-out and the routed clock
+tree from `core_clk` and `fabric_clk`, with the 32 nets that carry 512 or
+more sinks drawn as the trunk.
 `doc/images/placement.png` shows the placed registers of the frozen RTL
 (runs/11) coloured by unit and the ten SRAMs in grey.
 
@@ -136,7 +138,7 @@ views are typical only, so every timing and IR figure is an estimate.
 | `make eco` | change order on the detailed route, in the flow variant `FLOW_VARIANT_eco`: repair on the extracted route with a clock buffer of their own for port registers clocked late, then a second round with the changed nets' global route estimates merged into the extracted parasitics (`eco-repair`), the nets of the test_mode fanout cone rebuilt as buffer trees by length (`eco-fanout`), detailed route again (`eco-route`), fill, final report and GDS (`eco-finish`); each step runs again only when the content of its inputs or its command changes (runs/17 to runs/19) |
 | `make final-timing` | setup and hold of the final database with its extracted parasitics read for each corner, grouped by endpoint pin and start |
 | `make tile-density` | cell area and pins in tiles of 10 um on the tree database |
-| `make layout-picture` | renders the final GDS in the platform's layer colours to `doc/images/layout.png` |
+| `make layout-picture` | draws `doc/images/layout.png` from `LAYOUT_ODB` (by default the variant's `6_final.odb`): cell density, macros, keep-out and clock tree; `make layout-picture-test` shows it failing on a missing database |
 | `make rail-check` | fails where a row's supply rail has no via to the straps over more than 6 um, on the floorplan; `make rail-check-test` shows it failing on a rail whose vias were taken off |
 | `make power-sources` | writes `signoff/ldpc_slice.power.toml`, the bump feed points for sign-off's drop analysis, from the floorplan |
 | `make scan-sim`, `make xcheck` | scan shift of the placed netlist in Verilator and the four-state reset run of the synthesized netlist in Icarus (see doc/verification.rst) |
