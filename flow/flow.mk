@@ -22,7 +22,7 @@ CHECK_FLOORPLAN = openroad -python -exit flow/scripts/check_floorplan.py --floor
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(strip $(1)) RUN_LOG_NAME_STEM=$(strip $(2))
 
 .PHONY: synth floorplan place cts grt route final ci-flow early check-floorplan check-floorplan-test ir flow-clean layout-picture \
-	layout-picture-test \
+	layout-picture-test congestion-map congestion-map-test \
 	rail-check rail-check-test \
 	tile-density final-timing flow-tools-test
 
@@ -132,6 +132,32 @@ layout-picture-test:
 		--out $(CURDIR)/build/layout_picture_test/none.png > $(CURDIR)/build/layout_picture_test/missing.log 2>&1
 	grep -q "^FAIL: layout_picture: missing input .*none.odb" $(CURDIR)/build/layout_picture_test/missing.log
 	@echo "layout-picture rejected the missing database"
+
+# Detailed route markers of FLOW_VARIANT by tile and type over the global route overflow of the
+# variant that it was routed from, since a change order has no global route of its own.
+MAP_ODB ?= $(FLOW_RESULTS)/5_route.odb
+MAP_DRC ?= $(FLOW_REPORTS)/5_route_drc.rpt
+MAP_GRT_VARIANT ?= $(FLOW_VARIANT:%_eco=%)
+MAP_GRT_REPORTS = $(FLOW_WORK)/reports/asap7/ldpc_slice/$(MAP_GRT_VARIANT)
+MAP_CONGESTION = $(wildcard $(MAP_GRT_REPORTS)/congestion.rpt $(MAP_GRT_REPORTS)/congestion-*.rpt)
+MAP_PNG ?= doc/images/congestion.png
+CONGESTION_MAP = openroad -python -exit flow/scripts/congestion_map.py
+congestion-map:
+	$(CONGESTION_MAP) --odb $(MAP_ODB) --drc $(MAP_DRC) --congestion $(MAP_CONGESTION) --out $(MAP_PNG)
+
+# The map must stop on a marker report with a line it cannot read and on a missing report.
+MAP_TEST = $(CURDIR)/build/congestion_map_test
+congestion-map-test:
+	mkdir -p $(MAP_TEST)
+	sed '2s/srcs:/sources:/' $(MAP_DRC) > $(MAP_TEST)/bad_drc.rpt
+	! $(CONGESTION_MAP) --odb $(MAP_ODB) --drc $(MAP_TEST)/bad_drc.rpt --congestion $(MAP_CONGESTION) \
+		--out $(MAP_TEST)/bad.png > $(MAP_TEST)/bad_line.log 2>&1
+	grep -q "^FAIL: congestion_map: .*bad_drc.rpt:2: cannot parse: .*sources:" $(MAP_TEST)/bad_line.log
+	! $(CONGESTION_MAP) --odb $(MAP_ODB) --drc $(MAP_DRC) --congestion $(MAP_TEST)/congestion.rpt \
+		--out $(MAP_TEST)/bad.png > $(MAP_TEST)/missing.log 2>&1
+	grep -q "^FAIL: congestion_map: missing input .*congestion.rpt" $(MAP_TEST)/missing.log
+	test ! -e $(MAP_TEST)/bad.png
+	@echo "congestion-map rejected the unreadable marker line and the missing report"
 
 # feed points of the top level's bumps for sign-off's drop analysis, from the floorplan's grid
 power-sources: floorplan

@@ -65,6 +65,9 @@ The picture is drawn from the final database of the change order
 tile, the ten SRAMs with their pin faces, the keep-out and the routed clock
 tree from `core_clk` and `fabric_clk`, with the 32 nets that carry 512 or
 more sinks drawn as the trunk.
+`doc/images/congestion.png` (`make congestion-map`) maps the 9,486 markers
+of the detailed route of `base_eco` in 4 um tiles, by type, over the gcells
+that the global route of `base` left over capacity.
 `doc/images/placement.png` shows the placed registers of the frozen RTL
 (runs/11) coloured by unit and the ten SRAMs in grey.
 
@@ -139,6 +142,7 @@ views are typical only, so every timing and IR figure is an estimate.
 | `make final-timing` | setup and hold of the final database with its extracted parasitics read for each corner, grouped by endpoint pin and start |
 | `make tile-density` | cell area and pins in tiles of 10 um on the tree database |
 | `make layout-picture` | draws `doc/images/layout.png` from `LAYOUT_ODB` (by default the variant's `6_final.odb`): cell density, macros, keep-out and clock tree; `make layout-picture-test` shows it failing on a missing database |
+| `make congestion-map` | draws `doc/images/congestion.png` from the variant's detailed route markers and the global route congestion reports of the variant it was routed from, and prints the markers by region, type and layer; `make congestion-map-test` shows it failing on an unreadable report line and a missing report |
 | `make rail-check` | fails where a row's supply rail has no via to the straps over more than 6 um, on the floorplan; `make rail-check-test` shows it failing on a rail whose vias were taken off |
 | `make power-sources` | writes `signoff/ldpc_slice.power.toml`, the bump feed points for sign-off's drop analysis, from the floorplan |
 | `make scan-sim`, `make xcheck` | scan shift of the placed netlist in Verilator and the four-state reset run of the synthesized netlist in Icarus (see doc/verification.rst) |
@@ -174,9 +178,14 @@ Open items with their figures are listed in `signoff/pending`. The main ones:
   ties to 1, still leaves 6 registers without a proof.
 - Detailed routing is not clean. The flow and the change order stop the
   router after iterations 0 and 1 (about 3 hours on twelve threads), which
-  leave 8,000 to 9,500 markers (9,486 in `base_eco`), led in earlier runs
-  by end-of-line keep-out on M2 and metal spacing on M3. More iterations
-  need a session of their own.
+  leave 8,000 to 9,500 markers (9,486 in `base_eco`), led by end-of-line
+  keep-out on M2 and metal spacing on M3. They are spread over the
+  standard-cell area at 320 to 365 per 1,000 um2 of cell area in each
+  channel, and only 142 lie within 5 um of a memory pin face. Of the
+  spacing markers 71% and of the shorts 53% lie within 0.1 um of an M5
+  supply strap, whose columns cover 12% of the width, so these two types
+  follow the supply grid (`make congestion-map`). More iterations need a
+  session of their own.
 - `make signoff` from a clean checkout takes about 11.5 hours here (flow
   about 5, change order and its route about 3.5, sign-off 3 to 4), more
   than one session; make resumes at the last stage written.
