@@ -153,6 +153,9 @@ The test command is `make ci` (`.ci/run` calls it step by step). It needs the
 machine's `signoff` command, which is the project's sign-off tool, together
 with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator, OpenROAD and
 Python 3 with NumPy. `build/` is a link to a folder under `/var/cache`.
+The two pictures are drawn in OpenROAD's Python, which must import NumPy
+and KLayout's `klayout.db` and `klayout.lay` modules (the latter for the
+text).
 On a machine of 47 GB, the detailed route needs a swap file, set up as root
 with `fallocate -l 64G /var/cache/swapfile`, `chmod 600`, `mkswap` and
 `swapon` on it.
