@@ -21,6 +21,8 @@ export CORNERS = WC BC
 # The RVT buffers are read only for the port driver that the SDC names. They are never used.
 export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+# typical corner, read only by reports that load one corner (CORNERS=TC)
+export TC_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
 
 # synthesis
 export SYNTH_SCRIPT = $(FLOW_DIR)/scripts/synth.tcl
