@@ -114,6 +114,40 @@ picture: place
 final-timing:
 	$(call ORFS_RUN, flow/scripts/final_timing.tcl, 6_final_timing)
 
+# Register clock tree of one stage (STAGE=cts, grt or final) at each corner, one corner to a
+# session: insertion delay by region and gating, port register spread, clock slew, hold buffers
+# and tree structure. TREE_RESULTS may name another build's results, which are only read.
+STAGE ?= cts
+TREE_RESULTS ?= $(FLOW_RESULTS)
+TREE_ODB_cts = 4_cts.odb
+TREE_ODB_grt = 5_1_grt.odb
+TREE_ODB_final = 6_final.odb
+TREE_ODB ?= $(TREE_RESULTS)/$(TREE_ODB_$(STAGE))
+TREE_SPEF ?= $(TREE_RESULTS)/6_final.spef
+TREE_CORNERS ?= $(if $(filter final,$(STAGE)),WC BC TC,WC BC)
+TREE_CORES ?= 2
+TREE_ENV = TREE_STAGE=$(STAGE) TREE_ODB=$(TREE_ODB) TREE_SPEF=$(TREE_SPEF) TREE_SDC=$(CURDIR)/flow/ldpc_slice.sdc \
+	TREE_GRID=4 TREE_SLEW_BAR=60
+
+.PHONY: tree-report tree-report-test $(addprefix tree-report-,WC BC TC)
+tree-report: $(addprefix tree-report-,$(TREE_CORNERS))
+
+$(addprefix tree-report-,WC BC TC): tree-report-%:
+	$(TREE_ENV) TREE_REPORT=$(FLOW_REPORTS)/tree/$(STAGE)_$*.txt \
+		$(call ORFS_RUN, flow/scripts/tree_report.tcl, tree_$(STAGE)_$*) CORNERS=$* NUM_CORES=$(TREE_CORES)
+
+# The report must stop on a final stage whose SPEF is missing and on a placed database, which has
+# no tree yet.
+tree-report-test:
+	mkdir -p $(FLOW_LOGS)
+	! $(MAKE) --no-print-directory tree-report-WC STAGE=final TREE_ODB=$(TREE_RESULTS)/3_place.odb \
+		TREE_SPEF=$(FLOW_WORK)/missing.spef > $(FLOW_LOGS)/tree_report_test_spef.log 2>&1
+	grep -q "tree report: $(FLOW_WORK)/missing.spef does not exist" $(FLOW_LOGS)/tree_report_test_spef.log
+	! $(MAKE) --no-print-directory tree-report-WC STAGE=cts TREE_ODB=$(TREE_RESULTS)/3_place.odb \
+		> $(FLOW_LOGS)/tree_report_test_place.log 2>&1
+	grep -q "tree report: no clock tree below core_clk" $(FLOW_LOGS)/tree_report_test_place.log
+	@echo "tree-report stopped on the missing SPEF and on the placed database"
+
 # cell area and pins in tiles of 10 um on the tree database
 tile-density:
 	CHECK_ODB=$(FLOW_RESULTS)/4_cts.odb openroad -no_init -exit flow/scripts/tile_density.tcl
