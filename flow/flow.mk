@@ -126,8 +126,11 @@ TREE_ODB ?= $(TREE_RESULTS)/$(TREE_ODB_$(STAGE))
 TREE_SPEF ?= $(TREE_RESULTS)/6_final.spef
 TREE_CORNERS ?= $(if $(filter final,$(STAGE)),WC BC TC,WC BC)
 TREE_CORES ?= 2
+# regions along each side of the die, and sign-off's clock pin slew bar for ASAP7 in ps
+TREE_GRID ?= 4
+TREE_SLEW_BAR ?= 60
 TREE_ENV = TREE_STAGE=$(STAGE) TREE_ODB=$(TREE_ODB) TREE_SPEF=$(TREE_SPEF) TREE_SDC=$(CURDIR)/flow/ldpc_slice.sdc \
-	TREE_GRID=4 TREE_SLEW_BAR=60
+	TREE_GRID=$(TREE_GRID) TREE_SLEW_BAR=$(TREE_SLEW_BAR)
 
 .PHONY: tree-report tree-report-test $(addprefix tree-report-,WC BC TC)
 tree-report: $(addprefix tree-report-,$(TREE_CORNERS))
@@ -138,12 +141,13 @@ $(addprefix tree-report-,WC BC TC): tree-report-%:
 
 # The report must stop on a final stage whose SPEF is missing and on a placed database, which has
 # no tree yet.
+TREE_TEST_ODB ?= $(TREE_RESULTS)/3_place.odb
 tree-report-test:
 	mkdir -p $(FLOW_LOGS)
-	! $(MAKE) --no-print-directory tree-report-WC STAGE=final TREE_ODB=$(TREE_RESULTS)/3_place.odb \
+	! $(MAKE) --no-print-directory tree-report-WC STAGE=final TREE_ODB=$(TREE_TEST_ODB) \
 		TREE_SPEF=$(FLOW_WORK)/missing.spef > $(FLOW_LOGS)/tree_report_test_spef.log 2>&1
 	grep -q "tree report: $(FLOW_WORK)/missing.spef does not exist" $(FLOW_LOGS)/tree_report_test_spef.log
-	! $(MAKE) --no-print-directory tree-report-WC STAGE=cts TREE_ODB=$(TREE_RESULTS)/3_place.odb \
+	! $(MAKE) --no-print-directory tree-report-WC STAGE=cts TREE_ODB=$(TREE_TEST_ODB) \
 		> $(FLOW_LOGS)/tree_report_test_place.log 2>&1
 	grep -q "tree report: no clock tree below core_clk" $(FLOW_LOGS)/tree_report_test_place.log
 	@echo "tree-report stopped on the missing SPEF and on the placed database"

@@ -23,7 +23,13 @@ set odb [setting TREE_ODB]
 set sdc [setting TREE_SDC]
 set report_file [setting TREE_REPORT]
 set grid [setting TREE_GRID]
+if {![string is integer -strict $grid] || $grid < 1} {
+  utl::error FLW 989 "tree report: TREE_GRID must be a count of regions, not '$grid'"
+}
 set slew_bar [setting TREE_SLEW_BAR]
+if {![string is double -strict $slew_bar]} {
+  utl::error FLW 990 "tree report: TREE_SLEW_BAR must be a slew in ps, not '$slew_bar'"
+}
 set inputs [list $odb $sdc]
 if {$stage eq "final"} {
   set spef [setting TREE_SPEF]
