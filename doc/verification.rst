@@ -648,3 +648,61 @@ lane's loop. It passes only when both exceptions are reported and the slack
 of the first endpoint is reported as changed. Two more runs must fail, one
 with a missing SPEF and one with a copy of the SPEF cut off after its first
 net.
+
+Clock tree report
+^^^^^^^^^^^^^^^^^
+
+``make tree-report STAGE=cts`` reports the register clock tree of
+``4_cts.odb`` with placement parasitics. ``STAGE=grt`` reads ``5_1_grt.odb``
+with global route parasitics, and ``STAGE=final`` reads ``6_final.odb`` with
+its ``6_final.spef``. Each corner runs in an OpenROAD session of its own,
+because the latencies of several loaded corners mix. The corners are WC (SS)
+and BC (FF), and TC (TT) as well on the final layout (``TREE_CORNERS``). The
+session sources ``flow/ldpc_slice.sdc`` with ``::clock_tree_built`` set, so
+that clocks are propagated and the port budgets follow the tree. Each run
+writes ``tree/STAGE_CORNER.txt`` among the flow variant's reports and prints
+one line for each part of it, with its wall time. ``TREE_RESULTS`` may name
+the results folder of another build, which is only read. The report judges
+nothing.
+
+An arrival is the midpoint of the early and late arrival of the rising edge
+at a clock pin, the latency that sign-off averages. The report contains:
+
+* Insertion delay at the register clock pins of each clock, over the die, in
+  4 x 4 regions (``TREE_GRID``), and for registers behind a clock gate and
+  the rest.
+* The port registers, which are reached from a port through combinational
+  cells, by interface (llr, dout with status, ahb, scan_in with scan_out, and
+  the resets) and clock, with their spread and the largest distance of one of
+  them from the mean arrival of every register of its clock.
+* Clock slew at the clock pins of registers, clock gates and memories, the
+  count over 60 ps (``TREE_SLEW_BAR``) and the ten slowest pins with the
+  tree cell that drives them.
+* Hold buffers, the cells named ``hold*`` that the flow and the change order
+  insert, by what they feed through further buffers. A buffer serves the
+  shift chain when it reaches an SI pin or a scan_out port or comes from
+  scan_in, a memory input when it reaches a macro pin, and other logic
+  otherwise.
+* The buffers, clock gates, dummy loads, registers and memories at each depth
+  of the tree, and the five longest tree nets against their half perimeter.
+  Their length is that of the global or detailed route, and the half
+  perimeter on the tree database, which has no route.
+
+The functional rows of the port registers join every port but scan_in and the
+resets, the ports that the functional mode times. scan_en and test_mode reach
+every scan flop and clock gate and are left out. On ``base_eco`` these rows
+hold the same 259 core_clk and 26 fabric_clk registers as sign-off's port
+skew item, and the largest distance is sign-off's figure to 0.1 ps. Sign-off
+holds it to 5% of the period (47.5 ps for core_clk, 125 ps for fabric_clk)
+at every corner, and the register clock pin slew to 60 ps at TT.
+
+A run stops without a report when an input is missing, when a clock port has
+no tree buffer below it, when a tree net has a load that is neither a tree
+cell nor a clock pin, when a tree net has no parasitics in the SPEF, when the
+global route database holds no route, when a clock pin has no arrival, when a
+port belongs to no interface or an interface has no register, or when a line
+of the wire length report can't be read. ``make tree-report-test`` passes
+only when the run stops on a final stage whose SPEF is missing and on a
+placed database (``TREE_TEST_ODB``, by default ``3_place.odb``). A run takes
+about 2.5 minutes at the tree and global route stages and 4 minutes on the
+final layout (runs/22).
