@@ -282,10 +282,13 @@ module ldpc_packer
   always_ff @(posedge clk) begin
     if (issue) begin
       pk_bank <= issue_bank;
-      pk_word <= 6'(HD_BASE + (area ? HD_AREA_WORDS : 0)) + {2'b00, issue_n};
+      pk_word[4:0] <= 5'(HD_BASE + (area ? HD_AREA_WORDS : 0) + int'(issue_n));
       req_tag_q <= issue_tag;
     end
   end
+
+  // Hard-decision word addresses run from 40 to 58, so bit 5 is always 1 and is not stored.
+  assign pk_word[5] = 1'b1;
 
   // return path, two cycles from the grant
   always_ff @(posedge clk) begin
