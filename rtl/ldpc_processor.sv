@@ -20,6 +20,11 @@ module ldpc_processor (
   output logic [223:0] wb_post
 );
 
+  // Lanes 8g to 8g + 7 form lane group g, with its own copy of the Q buffer
+  // pointer.
+  localparam int GROUPS = 4;
+  localparam int GROUP_LANES = 32 / GROUPS;
+
   // slot control, registers named after the cycle in which they hold the slot
   logic [26:1] valid;
   logic [3:0]  index [1:6];
@@ -107,27 +112,37 @@ module ldpc_processor (
   );
 
   // Q buffer, 16 entries and a read register between Q and W1
-  logic [223:0] q_values;
-  logic [223:0] q_read;
-  logic [3:0]   new_index;
-  logic [4:0]   read_shift;
-  logic [14:0]  new_select;
-  logic [223:0] q_old;
-  logic [4:0]   q_old_shift;
+  logic [223:0]                   q_values;
+  logic [223:0]                   q_read;
+  logic [GROUPS-1:0][8:0]         q_shared;
+  logic [GROUPS-1:0][3:0]         new_index;
+  logic [GROUPS-1:0][14:0]        new_select;
+  logic [4:0]                     read_shift;
+  logic [223:0]                   q_old;
+  logic [4:0]                     q_old_shift;
 
   ldpc_q_buffer #(
-    .ENTRIES(16),
-    .WIDTH  (233)
+    .ENTRIES     (16),
+    .GROUPS      (GROUPS),
+    .WIDTH       (7 * GROUP_LANES),
+    .SHARED_WIDTH(9)
   ) u_q_buffer (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .advance   (advance),
-    .test_mode (test_mode),
-    .write_data({shift[5], index[5], q_values}),
-    .read_data ({read_shift, new_index, q_read})
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .advance     ({GROUPS{advance}}),
+    .test_mode   (test_mode),
+    .write_data  (q_values),
+    .write_shared({shift[5], index[5]}),
+    .read_data   (q_read),
+    .read_shared (q_shared)
   );
 
-  assign new_select = 15'(1) << new_index;
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    assign new_index[g] = q_shared[g][3:0];
+    assign new_select[g] = 15'(1) << new_index[g];
+  end
+
+  assign read_shift = q_shared[0][8:4];
 
   always_ff @(posedge clk) begin
     if (advance) begin
@@ -140,6 +155,8 @@ module ldpc_processor (
   logic [223:0] post_new;
 
   for (genvar z = 0; z < 32; z++) begin : g_lane
+    localparam int GROUP = z / GROUP_LANES;
+
     ldpc_lane u_lane (
       .clk            (clk),
       .advance        (advance),
@@ -153,8 +170,8 @@ module ldpc_processor (
       .m_index        (index[6]),
       .m_select       (select_6),
       .loop_state     (loop_state[27*z +: 27]),
-      .new_index      (new_index),
-      .new_select     (new_select),
+      .new_index      (new_index[GROUP]),
+      .new_select     (new_select[GROUP]),
       .closed_ahead   (closed_ahead[27*z +: 27]),
       .parity_ahead   (parity_ahead[z]),
       .q_old          (q_old[7*z +: 7]),
