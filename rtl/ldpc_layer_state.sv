@@ -1,17 +1,23 @@
-module ldpc_layer_state (
-  input  logic         clk,
-  input  logic         advance,
-  input  logic         state_load,
-  input  logic [2:0]   state_word,
-  input  logic [127:0] state_data,
-  input  logic         copy,
-  input  logic         capture,
-  input  logic [863:0] loop_state,
-  output logic [863:0] message_ahead,
-  output logic [863:0] closed_state,
-  output logic [863:0] closed_ahead,
-  output logic [31:0]  parity_ahead
+module ldpc_layer_state #(
+  parameter int GROUPS = 4
+) (
+  input  logic              clk,
+  input  logic              advance,
+  input  logic [GROUPS-1:0] lane_advance,
+  input  logic              state_load,
+  input  logic [2:0]        state_word,
+  input  logic [127:0]      state_data,
+  input  logic [GROUPS-1:0] copy,
+  input  logic [GROUPS-1:0] capture,
+  input  logic [863:0]      loop_state,
+  output logic [863:0]      message_ahead,
+  output logic [863:0]      closed_state,
+  output logic [863:0]      closed_ahead,
+  output logic [31:0]       parity_ahead
 );
+
+  localparam int GROUP_LANES = 32 / GROUPS;
+  localparam int GROUP_BITS = 27 * GROUP_LANES;
 
   logic [863:0] next_state;
 
@@ -48,33 +54,40 @@ module ldpc_layer_state (
   end
 
   logic [863:0] current_message;
-
-  always_ff @(posedge clk) begin
-    if (advance && copy) begin
-      current_message <= next_message;
-    end
-  end
-
-  // Messages are rebuilt a cycle before use, from the value that the state
-  // register holds in the following cycle.
-  assign message_ahead = copy ? next_message : current_message;
-
-  // closed layer and its sign parity
-  logic [31:0] loop_parity;
-  logic [31:0] closed_parity;
+  logic [31:0]  loop_parity;
+  logic [31:0]  closed_parity;
 
   for (genvar z = 0; z < 32; z++) begin : g_parity
     assign loop_parity[z] = ^loop_state[27*z + 12 +: 15];
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && capture) begin
-      closed_state <= loop_state;
-      closed_parity <= loop_parity;
-    end
-  end
+  // current state and closed layer, each lane group on its own enables
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    localparam int LOW = GROUP_BITS * g;
+    localparam int LANE = GROUP_LANES * g;
 
-  assign closed_ahead = capture ? loop_state : closed_state;
-  assign parity_ahead = capture ? loop_parity : closed_parity;
+    always_ff @(posedge clk) begin
+      if (lane_advance[g] && copy[g]) begin
+        current_message[LOW +: GROUP_BITS] <= next_message[LOW +: GROUP_BITS];
+      end
+    end
+
+    // Messages are rebuilt a cycle before use, from the value that the state
+    // register holds in the following cycle.
+    assign message_ahead[LOW +: GROUP_BITS] = copy[g] ? next_message[LOW +: GROUP_BITS]
+                                                      : current_message[LOW +: GROUP_BITS];
+
+    always_ff @(posedge clk) begin
+      if (lane_advance[g] && capture[g]) begin
+        closed_state[LOW +: GROUP_BITS] <= loop_state[LOW +: GROUP_BITS];
+        closed_parity[LANE +: GROUP_LANES] <= loop_parity[LANE +: GROUP_LANES];
+      end
+    end
+
+    assign closed_ahead[LOW +: GROUP_BITS] = capture[g] ? loop_state[LOW +: GROUP_BITS]
+                                                        : closed_state[LOW +: GROUP_BITS];
+    assign parity_ahead[LANE +: GROUP_LANES] = capture[g] ? loop_parity[LANE +: GROUP_LANES]
+                                                          : closed_parity[LANE +: GROUP_LANES];
+  end
 
 endmodule

@@ -2,6 +2,7 @@ module ldpc_processor (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         advance,
+  input  logic [3:0]   lane_advance,
   input  logic         test_mode,
 
   input  logic         slot_valid,
@@ -20,16 +21,18 @@ module ldpc_processor (
   output logic [223:0] wb_post
 );
 
-  // Lanes 8g to 8g + 7 form lane group g, with its own copy of the Q buffer
-  // pointer.
+  // Lanes 8g to 8g + 7 form lane group g. Each group takes its own copies of
+  // advance, copy_4 and start_6 and of the Q buffer pointer, which keeps
+  // these enables' fanout within the group. The copies of each must always
+  // be equal.
   localparam int GROUPS = 4;
   localparam int GROUP_LANES = 32 / GROUPS;
 
   // slot control, registers named after the cycle in which they hold the slot
-  logic [26:1] valid;
-  logic [3:0]  index [1:6];
-  logic        copy_4;
-  logic        start_6;
+  logic [26:1]       valid;
+  logic [3:0]        index [1:6];
+  logic [GROUPS-1:0] copy_4;
+  logic [GROUPS-1:0] start_6;
   logic [14:0] select_4;
   logic [14:0] select_5;
   logic [14:0] select_6;
@@ -40,8 +43,8 @@ module ldpc_processor (
       for (int n = 1; n <= 6; n++) begin
         index[n] <= 4'd0;
       end
-      copy_4 <= 1'b0;
-      start_6 <= 1'b0;
+      copy_4 <= '0;
+      start_6 <= '0;
       select_4 <= '0;
       select_5 <= '0;
       select_6 <= '0;
@@ -53,8 +56,8 @@ module ldpc_processor (
       end
       // Layer boundaries are taken from slot_index alone, so the index must
       // keep counting through bubble steps.
-      copy_4 <= index[3] == 4'd0;
-      start_6 <= index[5] == 4'd0;
+      copy_4 <= {GROUPS{index[3] == 4'd0}};
+      start_6 <= {GROUPS{index[5] == 4'd0}};
       select_4 <= 15'(1) << index[3];
       select_5 <= select_4;
       select_6 <= select_5;
@@ -96,9 +99,12 @@ module ldpc_processor (
   logic [863:0] closed_ahead;
   logic [31:0]  parity_ahead;
 
-  ldpc_layer_state u_layer_state (
+  ldpc_layer_state #(
+    .GROUPS(GROUPS)
+  ) u_layer_state (
     .clk            (clk),
     .advance        (advance),
+    .lane_advance   (lane_advance),
     .state_load     (state_load),
     .state_word     (state_word),
     .state_data     (state_data),
@@ -129,7 +135,7 @@ module ldpc_processor (
   ) u_q_buffer (
     .clk         (clk),
     .rst_n       (rst_n),
-    .advance     ({GROUPS{advance}}),
+    .advance     (lane_advance),
     .test_mode   (test_mode),
     .write_data  (q_values),
     .write_shared({shift[5], index[5]}),
@@ -138,15 +144,22 @@ module ldpc_processor (
   );
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    localparam int LOW = 7 * GROUP_LANES * g;
+
     assign new_index[g] = q_shared[g][3:0];
     assign new_select[g] = 15'(1) << new_index[g];
+
+    always_ff @(posedge clk) begin
+      if (lane_advance[g]) begin
+        q_old[LOW +: 7 * GROUP_LANES] <= q_read[LOW +: 7 * GROUP_LANES];
+      end
+    end
   end
 
   assign read_shift = q_shared[0][8:4];
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      q_old <= q_read;
       q_old_shift <= read_shift;
     end
   end
@@ -159,14 +172,14 @@ module ldpc_processor (
 
     ldpc_lane u_lane (
       .clk            (clk),
-      .advance        (advance),
+      .advance        (lane_advance[GROUP]),
       .fresh          (fresh[4]),
       .old_index      (index[4]),
       .old_select     (select_4),
       .message_ahead  (message_ahead[27*z +: 27]),
       .post           (post_shifted[7*z +: 7]),
       .q_value        (q_values[7*z +: 7]),
-      .start          (start_6),
+      .start          (start_6[GROUP]),
       .m_index        (index[6]),
       .m_select       (select_6),
       .loop_state     (loop_state[27*z +: 27]),
@@ -216,10 +229,10 @@ module ldpc_processor (
       layer_valid <= 1'b0;
       closed_strobe <= 1'b0;
     end else if (advance) begin
-      if (start_6) begin
+      if (start_6[0]) begin
         layer_valid <= valid[6];
       end
-      closed_strobe <= start_6 && layer_valid;
+      closed_strobe <= start_6[0] && layer_valid;
     end
   end
 

@@ -3,8 +3,10 @@ module ldpc_scheduler
 (
   input  logic                  clk,
   input  logic                  rst_n,
-  output logic                  advance,
   output logic                  advance_ahead,
+  output logic                  xbar_advance,
+  output logic [1:0]            processor_advance,
+  output logic [1:0][3:0]       lane_advance,
   output logic [1:0]            slot_valid,
   output logic [1:0][4:0]       slot_shift,
   output logic [1:0][3:0]       slot_index,
@@ -42,6 +44,9 @@ module ldpc_scheduler
 );
 
   localparam int DECIDE_SLOT = 18;
+
+  // global enable, driven to the other units through its copies below
+  logic advance;
 
   // constant tables from the package
   function automatic logic [11:0][29:0] touch_rows(input logic final_rows);
@@ -428,6 +433,21 @@ module ldpc_scheduler
       if (!advance && freeze_count != 16'hffff) begin
         freeze_count <= freeze_count + 16'd1;
       end
+    end
+  end
+
+  // Copies of advance for the crossbar, for each processor and for each lane
+  // group of a processor, so that no copy drives enables across the die. They
+  // load what advance loads and must always equal it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      xbar_advance <= 1'b1;
+      processor_advance <= '1;
+      lane_advance <= '1;
+    end else begin
+      xbar_advance <= advance_ahead;
+      processor_advance <= {2{advance_ahead}};
+      lane_advance <= {8{advance_ahead}};
     end
   end
 

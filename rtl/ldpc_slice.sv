@@ -43,8 +43,10 @@ module ldpc_slice (
   logic                fabric_rst_sync_n;
 
   // global enable and slot descriptors
-  logic                advance;
   logic                advance_ahead;
+  logic                xbar_advance;
+  logic [1:0]          processor_advance;
+  logic [1:0][3:0]     lane_advance;
   logic [1:0]          slot_valid;
   logic [1:0][4:0]     slot_shift;
   logic [1:0][3:0]     slot_index;
@@ -223,51 +225,54 @@ module ldpc_slice (
 
   // scheduler
   ldpc_scheduler u_scheduler (
-    .clk            (core_clk),
-    .rst_n          (core_rst_sync_n),
-    .advance        (advance),
-    .advance_ahead  (advance_ahead),
-    .slot_valid     (slot_valid),
-    .slot_shift     (slot_shift),
-    .slot_index     (slot_index),
-    .slot_fresh     (slot_fresh),
-    .acc_seed       (acc_seed),
-    .acc_bank       (acc_bank),
-    .acc_word       (acc_word),
-    .acc_final      (acc_final),
-    .acc_hd_bank    (acc_hd_bank),
-    .acc_area       (acc_area),
-    .acc_last       (acc_last),
-    .seed_data      (seed_data),
-    .seed_pop       (seed_pop),
-    .ring_rd_en     (ring_rd_en),
-    .ring_rd_addr   (ring_rd_addr),
-    .ring_rd_data   (ring_rd_data),
-    .seed_active    (seed_active),
-    .seed_count     (seed_count),
-    .cw_ready       (cw_ready),
-    .cw_take        (cw_take),
-    .state_load     (state_load),
-    .state_word     (state_word),
-    .state_data     (state_data),
-    .closed_state   (closed_state),
-    .closed_strobe  (closed_strobe),
-    .check_ram_ce   (check_ram_ce),
-    .check_ram_we   (check_ram_we),
-    .check_ram_addr (check_ram_addr),
-    .check_ram_wd   (check_ram_wd),
-    .check_ram_rd   (check_ram_rd),
-    .area_busy      (area_busy),
-    .cfg_rotations  (cfg_rotations),
-    .freeze_count   (freeze_count),
-    .bubble_count   (bubble_count)
+    .clk               (core_clk),
+    .rst_n             (core_rst_sync_n),
+    .advance_ahead     (advance_ahead),
+    .xbar_advance      (xbar_advance),
+    .processor_advance (processor_advance),
+    .lane_advance      (lane_advance),
+    .slot_valid        (slot_valid),
+    .slot_shift        (slot_shift),
+    .slot_index        (slot_index),
+    .slot_fresh        (slot_fresh),
+    .acc_seed          (acc_seed),
+    .acc_bank          (acc_bank),
+    .acc_word          (acc_word),
+    .acc_final         (acc_final),
+    .acc_hd_bank       (acc_hd_bank),
+    .acc_area          (acc_area),
+    .acc_last          (acc_last),
+    .seed_data         (seed_data),
+    .seed_pop          (seed_pop),
+    .ring_rd_en        (ring_rd_en),
+    .ring_rd_addr      (ring_rd_addr),
+    .ring_rd_data      (ring_rd_data),
+    .seed_active       (seed_active),
+    .seed_count        (seed_count),
+    .cw_ready          (cw_ready),
+    .cw_take           (cw_take),
+    .state_load        (state_load),
+    .state_word        (state_word),
+    .state_data        (state_data),
+    .closed_state      (closed_state),
+    .closed_strobe     (closed_strobe),
+    .check_ram_ce      (check_ram_ce),
+    .check_ram_we      (check_ram_we),
+    .check_ram_addr    (check_ram_addr),
+    .check_ram_wd      (check_ram_wd),
+    .check_ram_rd      (check_ram_rd),
+    .area_busy         (area_busy),
+    .cfg_rotations     (cfg_rotations),
+    .freeze_count      (freeze_count),
+    .bubble_count      (bubble_count)
   );
 
   // processor 0
   ldpc_processor u_proc_0 (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
-    .advance       (advance),
+    .advance       (processor_advance[0]),
+    .lane_advance  (lane_advance[0]),
     .test_mode     (test_mode),
     .slot_valid    (slot_valid[0]),
     .slot_shift    (slot_shift[0]),
@@ -287,7 +292,8 @@ module ldpc_slice (
   ldpc_processor u_proc_1 (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
-    .advance       (advance),
+    .advance       (processor_advance[1]),
+    .lane_advance  (lane_advance[1]),
     .test_mode     (test_mode),
     .slot_valid    (slot_valid[1]),
     .slot_shift    (slot_shift[1]),
@@ -307,7 +313,7 @@ module ldpc_slice (
   ldpc_bank_xbar u_xbar (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
-    .advance       (advance),
+    .advance       (xbar_advance),
     .advance_ahead (advance_ahead),
     .slot_valid    (slot_valid),
     .acc_seed      (acc_seed),
