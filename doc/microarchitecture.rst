@@ -23,6 +23,45 @@ block do not stop.
 Cycle c below is the cycle in which the scheduler's registered slot outputs
 are valid, and cycle c + n is the n-th following cycle with ``advance`` high.
 
+Register copies
+---------------
+
+A few control registers drive clock gate enables or read selects across a
+whole processor or the whole slice. Each of them is built as a set of equal
+registers, one for each unit or lane group that it serves, so that the
+fanout of every copy stays within that unit or group. Lane group g of a
+processor holds lanes 8g to 8g + 7 (g = 0 to 3). The copies of one register
+load the same value under the same enable and reset, and must hold the same
+value in every cycle. Synthesis keeps every register bit, so equal copies are
+not merged.
+
+==================================  =====  ===================================================
+Register                            Bits   Serves
+==================================  =====  ===================================================
+``u_scheduler.advance``             1      the scheduler, its seed reader and check store
+                                           timetable
+``u_scheduler.xbar_advance``        1      the crossbar (``advance`` of ``ldpc_bank_xbar``)
+``u_scheduler.processor_advance``   2      bit i: slot control, shifters, next-state buffer,
+                                           write-back register and closed layer strobe of
+                                           processor i
+``u_scheduler.lane_advance``        2 x 4  bit [i][g]: the lanes of group g of processor i,
+                                           their Q buffer entries, pointer copy and Q read
+                                           register, and their part of the current state and
+                                           closed layer
+``u_proc_i.copy_4``                 4      bit g: current state load of lane group g
+``u_proc_i.start_6``                4      bit g: start of the two-minimum loop in the lanes
+                                           of group g and closed layer capture of that group;
+                                           bit 0 also drives the closed layer strobe
+``u_proc_i.u_q_buffer.pointer``     4 x 16 word g: read selects and entry clock gates of lane
+                                           group g
+==================================  =====  ===================================================
+
+``advance`` and its copies reset to 1 and load ``advance_ahead``. Every copy
+of ``copy_4``, ``start_6`` and the Q buffer pointer has the reset and next
+state that the single register had. The Q buffer keeps the slot's shift and
+index (9 bits of each entry) once, under the clock gate of group 0, and each
+group reads the index with its own pointer copy.
+
 Slot descriptor (scheduler to processors and crossbar, cycle c)
 ---------------------------------------------------------------
 
@@ -61,6 +100,8 @@ Processor (``ldpc_processor``)
 =====================  =====  ====  ==============================================
 Signal                 Width  Dir   Timing and meaning
 =====================  =====  ====  ==============================================
+advance                1      in    ``processor_advance[i]``
+lane_advance           4      in    ``lane_advance[i]``, bit g for lane group g
 slot_*                        in    cycle c, as above
 post_in                224    in    cycle c + 3, posterior in VN lane order, lane z
                                     in bits 7z + 6 to 7z
@@ -95,8 +136,8 @@ For the layer issued in cycles c0 to c0 + 14:
   ``advance``);
 - W1 of column k runs in cycle c0 + 22 + k with the Q that the Q stage
   computed in cycle c0 + 5 + k. The Q buffer is a circular buffer of 16
-  entries of 224 bits with one clock gate per entry, followed by a read
-  register.
+  entries of 233 bits with one clock gate per entry and lane group,
+  followed by a read register.
 
 Layer boundaries come from ``slot_index`` alone, so the scheduler counts it
 0 to 14 in bubble steps too. The old and new messages are rebuilt one cycle
