@@ -36,8 +36,9 @@ foreach module $modules {
 
 # one flip-flop for every register bit of the RTL
 # Registers are split into bits before wreduce and kept to the end of synthesis, so that neither
-# wreduce nor opt_merge folds equal registers together. -nordff keeps memory_dff from pulling
-# registers into the table ROMs, where memory_map rebuilds them without a name (runs/12).
+# wreduce nor opt_merge folds equal registers together; the RTL's enable and pointer copies
+# depend on it. -nordff keeps memory_dff from pulling registers into the table ROMs, where
+# memory_map rebuilds them without a name (runs/12).
 yosys proc
 simplemap t:\$dff t:\$adff t:\$dffsr t:\$aldff
 setattr -set keep 1 t:\$_*DFF*
