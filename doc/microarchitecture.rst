@@ -31,36 +31,35 @@ whole processor or the whole slice. Each of them is built as a set of equal
 registers, one for each unit or lane group that it serves, so that the
 fanout of every copy stays within that unit or group. Lane group g of a
 processor holds lanes 8g to 8g + 7 (g = 0 to 3). The copies of one register
-load the same value under the same enable and reset, and must hold the same
-value in every cycle. Synthesis keeps every register bit, so equal copies are
-not merged.
+have the reset and next state that the single register had, and must hold
+the same value in every cycle. Synthesis keeps every register bit, so equal
+copies are not merged.
 
-==================================  =====  ===================================================
-Register                            Bits   Serves
-==================================  =====  ===================================================
-``u_scheduler.advance``             1      the scheduler, its seed reader and check store
-                                           timetable
-``u_scheduler.xbar_advance``        1      the crossbar (``advance`` of ``ldpc_bank_xbar``)
-``u_scheduler.processor_advance``   2      bit i: slot control, shifters, next-state buffer,
-                                           write-back register and closed layer strobe of
-                                           processor i
-``u_scheduler.lane_advance``        2 x 4  bit [i][g]: the lanes of group g of processor i,
-                                           their Q buffer entries, pointer copy and Q read
-                                           register, and their part of the current state and
-                                           closed layer
-``u_proc_i.copy_4``                 4      bit g: current state load of lane group g
-``u_proc_i.start_6``                4      bit g: start of the two-minimum loop in the lanes
-                                           of group g and closed layer capture of that group;
-                                           bit 0 also drives the closed layer strobe
-``u_proc_i.u_q_buffer.pointer``     4 x 16 word g: read selects and entry clock gates of lane
-                                           group g
-==================================  =====  ===================================================
+==================================  ======  ===================================================
+Register                            Bits    Serves
+==================================  ======  ===================================================
+``u_scheduler.advance``             1       the scheduler, its seed reader and check store
+                                            timetable
+``u_scheduler.xbar_advance``        1       the crossbar (``advance`` of ``ldpc_bank_xbar``)
+``u_scheduler.processor_advance``   2       bit i: slot control, shifters, next-state buffer,
+                                            write-back register and closed layer strobe of
+                                            processor i
+``u_scheduler.lane_advance``        2 x 4   bit [i][g]: the lanes of group g of processor i,
+                                            their Q buffer entries, pointer copy and Q read
+                                            register, and their part of the current state and
+                                            closed layer
+``u_proc_i.copy_4``                 4       bit g: current state load of lane group g
+``u_proc_i.start_6``                4       bit g: start of the two-minimum loop in the lanes
+                                            of group g and closed layer capture of that group;
+                                            bit 0 also drives the closed layer strobe
+``u_proc_i.u_q_buffer.pointer``     4 x 16  word g: read selects and entry clock gates of lane
+                                            group g
+==================================  ======  ===================================================
 
-``advance`` and its copies reset to 1 and load ``advance_ahead``. Every copy
-of ``copy_4``, ``start_6`` and the Q buffer pointer has the reset and next
-state that the single register had. The Q buffer keeps the slot's shift and
-index (9 bits of each entry) once, under the clock gate of group 0, and each
-group reads the index with its own pointer copy.
+``advance`` and its copies reset to 1 and load ``advance_ahead``. The Q
+buffer keeps the slot's shift and index (9 bits of each entry) once, under
+the clock gate of group 0, and each group reads the index with its own
+pointer copy.
 
 Slot descriptor (scheduler to processors and crossbar, cycle c)
 ---------------------------------------------------------------
