@@ -95,6 +95,8 @@ Record                      Stage reached           WNS (ps)  TNS (ps)   Hold (p
                             SIGNOFF OPEN
 21_base_eco_verdict         tree stage trial        -87.0     -1,188.0   +3.8        -                -       -
                             (basetm)
+22_rtl_copies               rtl check (trial        -         -          -           -                -       32,491 (synthesis)
+                            synthesis, floorplan)
 ==========================  ======================  ========  =========  ==========  ===============  ======  ===================
 
 (1) Not meaningful: the port budgets were not re-read after the stock clock tree step.
