@@ -76,7 +76,7 @@ the M8 and M9 supply straps cover the whole block.
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass; 28 of 30 and 17 of 20 | `signoff run --only coverage,mutants` on 3e4cd53 |
 | Gate-level runs | all pass | 24 of 24 on the final netlist of `base_eco` (`fp4n`: 24 of 24) | `make signoff-checks`, runs/17, runs/21 |
 | Final netlist | equal to synthesis, clean structure and crossings | equiv, structure and crossings pass on the final database of `base_eco` (and of `fp4n`) | `make signoff-checks`, runs/17, runs/21 |
-| RTL against netlist | proved or simulated equal | fails on `base_eco`: 7,133 of 28,476 registers, through the bits of the processors' unpacked arrays, which synthesis named by flat index; with the synthesis of 39a783f, which gives them the RTL's names, 6 of 28,565 on the floorplan of a trial, behind `pk_word[5]`, which synthesis ties to 1 | `make signoff-checks`, runs/21; trial `rtlnm`, runs/21 |
+| RTL against netlist | proved or simulated equal | fails on `base_eco`: 7,133 of 28,476 registers, through the bits of the processors' unpacked arrays, which synthesis named by flat index; with the synthesis of 39a783f, which gives them the RTL's names, 6 of 28,565 on the floorplan of a trial, behind `pk_word[5]`, which synthesis ties to 1; with that bit a constant in the RTL and the enable copies in the RTL, passes on the floorplan of trial `rtl` (28,680 of 28,684 registers proved, 4 on random runs) | `make signoff-checks`, runs/21; trials `rtlnm`, runs/21, and `rtl`, runs/22 |
 | Core clock | 950 ps at SS | clean rebuild, change order `base_eco`, routed and extracted: setup WNS -230.7 ps, TNS -10,888.6 ps (227 endpoints, 149 of them from the late-clocked Q buffer read pointers of `u_proc_0`), hold +3.5 ps; sign-off on it: SS -230.7 ps (229 endpoints), TT -14.4 ps (1), hold +3.5 ps; with the clock net split, before a route (`basec_eco`): -18.2 ps (9 endpoints), hold +5.0 ps. Change order `fp4n_eco`, routed and extracted: setup WNS -155.0 ps, TNS -4,429.4 ps (152 endpoints), hold -12.3 ps (63 endpoints); before it (`fp4n`): -106.7 ps, -8,645.2 ps (314), hold -21.1 ps (134) | `make final-timing`, runs/16, runs/18, runs/20; `make signoff-checks`, runs/21 |
 | Placed cells | about 50,000 | 126,033 placed (runs/11); the tree stage of runs/16 adds 3,887 gate clones, 26 enable register copies, 25 memory feed repeaters and 5,928 hold buffers; the change order of runs/18 adds 2,987 (158,966 standard cells); clean rebuild `base_eco`: 161,726 placed standard cells | runs/11, runs/16, runs/18, runs/20 |
 | Utilization at floorplan | 46% | 46% | runs/10_rtl_freeze.rst |
@@ -168,8 +168,9 @@ Open items with their figures are listed in `signoff/pending`. The main ones:
   are not yet routed or signed off; the clock split's route was stopped
   in iteration 1 to leave memory to a sign-off run.
 - The rtl check: the synthesis of 39a783f names the array bits as the RTL
-  does, which waits for the next rebuild; `pk_word[5]`, which synthesis
-  ties to 1, still leaves 6 registers without a proof.
+  does, and the RTL now writes `pk_word[5]` as a constant and makes the
+  enable copies itself (runs/22); on a trial floorplan the check passes,
+  and the rebuilt layout is still to be judged.
 - Detailed routing is not clean. The flow and the change order stop the
   router after iterations 0 and 1 (about 3 hours on twelve threads), which
   leave 8,000 to 9,500 markers (9,486 in `base_eco`), led in earlier runs
