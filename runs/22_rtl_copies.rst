@@ -13,6 +13,7 @@ Command
    signoff run <copy, [files] odb = rtl/2_floorplan.odb> --only rtl -D variant=rtl -j 2
    signoff run <same copy> --only gatesim -D variant=rtl -j 2
    signoff run <same copy> --only size,structure -D variant=rtl -j 4
+   make xcheck FLOW_VARIANT=rtl
 
 The copy of ``signoff/ldpc_slice.toml`` differs only in the variant and in ``[files] odb``,
 which names the floorplan, so the rtl and gatesim checks read the scan-replaced netlist of the
@@ -109,6 +110,8 @@ size                     pass    116,577 logic cells (at most 150,000), 125,630 
                                  registers
 structure                fail    latch, loop, drivers and listed pass; scan ports and all 28,665
                                  SI pins fail, since the chains are stitched at global placement
+four-state reset run     pass    31 core and 2 fabric output bits known in 201 of 201 cycles
+                                 (``make xcheck``, synthesized netlist)
 =======================  ======  ===================================================================
 
 The rtl check's only failing item is the pending row ``ldpc_slice:rtl``, under which nothing
