@@ -33,9 +33,9 @@ module ldpc_processor (
   logic [3:0]        index [1:6];
   logic [GROUPS-1:0] copy_4;
   logic [GROUPS-1:0] start_6;
-  logic [14:0] select_4;
-  logic [14:0] select_5;
-  logic [14:0] select_6;
+  logic [14:0]       select_4;
+  logic [14:0]       select_5;
+  logic [14:0]       select_6;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -118,14 +118,14 @@ module ldpc_processor (
   );
 
   // Q buffer, 16 entries and a read register between Q and W1
-  logic [223:0]                   q_values;
-  logic [223:0]                   q_read;
-  logic [GROUPS-1:0][8:0]         q_shared;
-  logic [GROUPS-1:0][3:0]         new_index;
-  logic [GROUPS-1:0][14:0]        new_select;
-  logic [4:0]                     read_shift;
-  logic [223:0]                   q_old;
-  logic [4:0]                     q_old_shift;
+  logic [223:0]            q_values;
+  logic [223:0]            q_read;
+  logic [GROUPS-1:0][8:0]  q_shared;
+  logic [GROUPS-1:0][3:0]  new_index;
+  logic [GROUPS-1:0][14:0] new_select;
+  logic [4:0]              read_shift;
+  logic [223:0]            q_old;
+  logic [4:0]              q_old_shift;
 
   ldpc_q_buffer #(
     .ENTRIES     (16),
