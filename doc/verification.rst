@@ -705,4 +705,4 @@ of the wire length report can't be read. ``make tree-report-test`` passes
 only when the run stops on a final stage whose SPEF is missing and on a
 placed database (``TREE_TEST_ODB``, by default ``3_place.odb``). A run takes
 about 2.5 minutes at the tree and global route stages and 4 minutes on the
-final layout (runs/22).
+final layout (runs/23).

@@ -140,7 +140,7 @@ views are typical only, so every timing and IR figure is an estimate.
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow through detailed placement, the project's clock tree stage, global route, detailed route and the final database and GDS; `make route` stops unless memory and swap together reach 56 GB |
 | `make eco` | change order on the detailed route, in the flow variant `FLOW_VARIANT_eco`: repair on the extracted route with a clock buffer of their own for port registers clocked late, then a second round with the changed nets' global route estimates merged into the extracted parasitics (`eco-repair`), the nets of the test_mode fanout cone rebuilt as buffer trees by length (`eco-fanout`), detailed route again (`eco-route`), fill, final report and GDS (`eco-finish`); each step runs again only when the content of its inputs or its command changes (runs/17 to runs/19) |
 | `make final-timing` | setup and hold of the final database with its extracted parasitics read for each corner, grouped by endpoint pin and start |
-| `make tree-report STAGE=cts` | the register clock tree of the tree stage (`grt`: global route, `final`: final layout with its SPEF) at each corner, one OpenROAD session per corner, in `tree/` among the variant's reports: insertion delay by region and gating, port register spread, clock slew, hold buffers by what they feed and the tree's depth table (doc/verification.rst, runs/22); `make tree-report-test` shows it stopping on a missing SPEF and on a placed database |
+| `make tree-report STAGE=cts` | the register clock tree of the tree stage (`grt`: global route, `final`: final layout with its SPEF) at each corner, one OpenROAD session per corner, in `tree/` among the variant's reports: insertion delay by region and gating, port register spread, clock slew, hold buffers by what they feed and the tree's depth table (doc/verification.rst, runs/23); `make tree-report-test` shows it stopping on a missing SPEF and on a placed database |
 | `make tile-density` | cell area and pins in tiles of 10 um on the tree database |
 | `make layout-picture` | draws `doc/images/layout.png` from `LAYOUT_ODB` (by default the variant's `6_final.odb`): cell density, macros, keep-out and clock tree; `make layout-picture-test` shows it failing on a missing database |
 | `make congestion-map` | draws `doc/images/congestion.png` from the variant's detailed route markers and the global route congestion reports of the variant it was routed from, and prints the markers by region, type and layer; `make congestion-map-test` shows it failing on an unreadable report line and a missing report |
