@@ -64,6 +64,12 @@ module ldpc_processor (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (copy_4 == {GROUPS{copy_4[0]}} && start_6 == {GROUPS{start_6[0]}});
+    end
+  end
+
   logic [4:0] shift [1:5];
   logic       fresh [1:4];
 

@@ -31,6 +31,12 @@ module ldpc_q_buffer #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (pointer == {GROUPS{pointer[0]}});
+    end
+  end
+
   logic [ENTRIES-1:0][GROUPS*WIDTH-1:0]             selected;
   logic [ENTRIES-1:0][GROUPS-1:0][SHARED_WIDTH-1:0] selected_shared;
 

@@ -451,6 +451,12 @@ module ldpc_scheduler
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (xbar_advance == advance && processor_advance == {2{advance}} && lane_advance == {8{advance}});
+    end
+  end
+
   ldpc_seed_reader u_seed_reader (
     .clk          (clk),
     .rst_n        (rst_n),

@@ -23,7 +23,7 @@ TB_RUNS := \
 	test=reset_sweep,seed=9 \
 	test=random,seed=10
 
-.PHONY: test tb-build
+.PHONY: test tb-build copies-assert-test
 
 tb-build: $(TB_BIN)
 
@@ -52,3 +52,17 @@ test: $(TB_BIN)
 		fi; \
 	done; \
 	exit $$failed
+
+# A lane group's copy of advance held at 1 must stop the workload run at the copies' assertion.
+TB_BROKEN_DIR := $(TB_DIR)/broken_copy
+copies-assert-test:
+	@mkdir -p $(TB_BROKEN_DIR)/obj
+	sed 's/lane_advance <= {8{advance_ahead}};/lane_advance <= {{7{advance_ahead}}, 1'"'"'b1};/' \
+		rtl/ldpc_scheduler.sv > $(TB_BROKEN_DIR)/ldpc_scheduler.sv
+	! cmp -s rtl/ldpc_scheduler.sv $(TB_BROKEN_DIR)/ldpc_scheduler.sv
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY \
+		--top-module $(TB_TOP) --Mdir $(TB_BROKEN_DIR)/obj \
+		$(filter-out rtl/ldpc_scheduler.sv,$(TB_RTL)) $(TB_BROKEN_DIR)/ldpc_scheduler.sv tb/ldpc_slice_tb.sv
+	! $(TB_BROKEN_DIR)/obj/V$(TB_TOP) +test=workload +period_ns=$(TB_PERIOD_NS) > $(TB_BROKEN_DIR)/workload.log 2>&1
+	grep -q "ldpc_scheduler.sv:[0-9]*: Assertion failed" $(TB_BROKEN_DIR)/workload.log
+	@echo "the copies' assertion stopped the broken copy"
