@@ -198,7 +198,8 @@ Unit                        Function
 ==========================  =====================================================================
 Input ring writer           LLR handshake, clamp, framing, packs beats into ring words
 Processor (x 2)             32 lanes with the two-minimum loop, forward and reverse 224-bit
-                            circulant shifters, Q buffer with a clock gate per entry, layer state
+                            circulant shifters, Q buffer with a clock gate per entry and lane
+                            group, layer state
 Bank crossbar and arbiter   reads, write-backs, hard-decision staging and writes, packer grants,
                             seed insertion, hazard compare, write registers of the six banks
 Ring scheduler              step, slot and codeword sequencing, freeze and bubbles, edge tables,
@@ -209,6 +210,33 @@ Register block              AHB-Lite slave, configuration and status, crossings 
 
 SRAMs, clock gates and synchronizers sit behind wrappers (``ldpc_post_ram``,
 ``ldpc_store_ram``, ``ldpc_clock_gate``, ``ldpc_sync``, ``ldpc_reset_sync``).
+
+Planned size
+------------
+
+The planned size is about 125,000 synthesized cells at P = 2, with the ten SRAMs. The estimate
+of 50,000 placed cells came before the RTL, and every unit came out above it. The frozen RTL
+synthesized to 124,053 cells (32,296.8 um2), and the register copies of the enables and the Q
+buffer pointer bring it to 125,643 (runs/22). Placement, the clock tree and hold repair add to
+that count. The units of the synthesis with the copies:
+
+======================  =========  =======  ==========
+Unit                    Instances  Cells    Area (um2)
+======================  =========  =======  ==========
+ldpc_processor          2          72,828   10,866
+ldpc_bank_xbar          1          20,803   2,610
+ldpc_scheduler          1          14,784   2,026
+ldpc_packer             1          14,515   1,992
+ldpc_ring_writer        1          1,620    240
+ldpc_reg_block          1          1,044    145
+ldpc_post_ram           6          18       9,105
+ldpc_store_ram          4          12       5,504
+ldpc_reset_sync         2          8        1
+ldpc_slice (top level)  1          11       1
+Total                              125,643  32,491
+======================  =========  =======  ==========
+
+The area of the two wrappers is that of their SRAMs.
 
 Pipeline
 --------
