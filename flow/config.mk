@@ -59,22 +59,25 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 5
 
 # clock tree
+# The register tree of core_clk is built by flow/scripts/tree_plan.tcl before the tree builder
+# runs, which then builds only the tree of fabric_clk.
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Levels are balanced so that the gated branches, one clone for each leaf cluster, match the free ones.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+export CTS_ARGS = -clk_nets fabric_clk -sink_clustering_enable -repair_clock_nets -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+export TREE_LEAF_BUFFER ?= BUFx8_ASAP7_75t_L
+export TREE_GATE_X2_LOADS ?= 8
+export TREE_SUBTAP_LOADS ?= 16
+export TREE_SUBTAP_EXTENT ?= 50
+export TREE_BRANCH_LOADS ?= 8
+export TREE_BRANCH_EXTENT ?= 50
+export TREE_QUADRANT_WEST ?= 88
 
 # routing and final report
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_pre.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
-# Timing repair at global route took 45 minutes for setup and then fixed about 18 of 1,914 hold
-# endpoints a minute (runs/13). It is skipped, and only the design rules are repaired.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Design and timing repair at global route, at both corners.
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_post.tcl
-# Each of the first two iterations of the detailed route takes about an hour at this size
-# (runs/16). The route ends with iteration 1 (iterations 0 and 1 run) so that the flow reaches the
-# GDS and sign-off within a working session; what markers remain are listed as routing misses.
-export DETAILED_ROUTE_END_ITERATION = 1

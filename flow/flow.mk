@@ -45,9 +45,11 @@ place: floorplan
 
 cts: place
 	$(ORFS) cts
+	$(MAKE) --no-print-directory tree-report STAGE=cts
 
 grt: cts
 	$(ORFS) grt
+	$(MAKE) --no-print-directory tree-report STAGE=grt
 
 # The detailed router holds every worker of a batch until the batch ends, about 40 GB in the
 # first iteration at this size (runs/15), so memory and swap together must cover it.
@@ -241,7 +243,7 @@ eco-fanout:
 		$(ECO_RESULTS)/5_2_eco_repaired.odb $(ECO_SCRIPTS)/eco_fanout.tcl $(ECO_SCRIPTS)/eco_common.tcl -- \
 		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_fanout.tcl RUN_LOG_NAME_STEM=5_2_eco_fanout
 
-# iterations 0 and 1, as in the flow's own detailed route
+# the flow's own detailed route, to its last iteration
 eco-route:
 	$(ECO_STEP) $(ECO_RESULTS)/5_2_route.sha $(ECO_RESULTS)/5_2_route.odb \
 		$(ECO_RESULTS)/5_2_eco_fanout.odb $(ECO_SCRIPTS)/eco_route.tcl -- \

@@ -14,3 +14,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "sram clock pins taken off the tree: [llength $::sram_clock_pins]"
 
 source $::env(LDPC_FLOW_DIR)/scripts/clone_gates.tcl
+source $::env(LDPC_FLOW_DIR)/scripts/tree_plan.tcl
