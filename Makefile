@@ -9,6 +9,7 @@ all: model
 -include model/model.mk
 -include tb/tb.mk
 -include flow/flow.mk
+-include flow/views.mk
 -include tests/scan/scan.mk
 -include tests/xcheck/xcheck.mk
 -include tests/signoff.mk

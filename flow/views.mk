@@ -1,0 +1,60 @@
+VIEWS_RESULTS ?= $(FLOW_RESULTS)
+VIEWS_OUT := $(CURDIR)/build/views/$(FLOW_VARIANT)
+VIEWS_LOGS := $(VIEWS_OUT)/logs
+VIEWS_THREADS ?= 4
+VIEWS_CORNERS := SS TT FF
+OPENROAD_VIEWS = openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit
+
+VIEWS_ODB := $(VIEWS_RESULTS)/6_final.odb
+VIEWS_SPEF := $(VIEWS_RESULTS)/6_final.spef
+VIEWS_SDC := $(VIEWS_OUT)/ldpc_slice.views.sdc
+
+# Liberty of a corner as the platform lists it (cells of both flavours, then the SRAMs' typical view)
+views_platform_corner = $(if $(filter SS,$(1)),WC,$(if $(filter TT,$(1)),TC,BC))
+views_libs = $(shell $(ORFS) CORNER=$(call views_platform_corner,$(1)) print-LIB_FILES | sed -n 's/^LIB_FILES: //p')
+views_env = VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_CORNERS='$(1)' \
+	$(foreach corner,$(1),VIEWS_LIBS_$(corner)='$(call views_libs,$(corner))')
+
+# the session's log is kept, and shown when it fails
+views_run = $(OPENROAD_VIEWS) $(strip $(1)) > $(VIEWS_LOGS)/$(strip $(2)).log 2>&1 || { tail -30 $(VIEWS_LOGS)/$(strip $(2)).log; exit 1; }
+
+VIEWS_FILES := ldpc_slice.gds ldpc_slice.v ldpc_slice.spef ldpc_slice.lef \
+	$(foreach corner,$(VIEWS_CORNERS),ldpc_slice_$(corner).lib) ldpc_slice.func.sdc ldpc_slice.shift.sdc
+
+.PHONY: views views-update
+
+views: $(addprefix $(VIEWS_OUT)/,$(VIEWS_FILES))
+	@echo "views of $(VIEWS_RESULTS) in $(VIEWS_OUT)"
+
+$(VIEWS_LOGS):
+	mkdir -p $@
+
+# layout, netlist and parasitics as the flow wrote them
+$(VIEWS_OUT)/ldpc_slice.gds: $(VIEWS_RESULTS)/6_final.gds | $(VIEWS_LOGS)
+	cp $< $@
+
+$(VIEWS_OUT)/ldpc_slice.v: $(VIEWS_RESULTS)/6_final.v | $(VIEWS_LOGS)
+	cp $< $@
+
+# ASAP7 has one set of extraction rules, so this SPEF serves every corner.
+$(VIEWS_OUT)/ldpc_slice.spef: $(VIEWS_SPEF) | $(VIEWS_LOGS)
+	cp $< $@
+
+$(VIEWS_OUT)/ldpc_slice.lef: $(VIEWS_ODB) flow/scripts/views_lef.tcl | $(VIEWS_LOGS)
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_LEF=$@ $(call views_run, flow/scripts/views_lef.tcl, lef)
+
+$(VIEWS_SDC): flow/ldpc_slice.func.sdc flow/scripts/views_sdc.py | $(VIEWS_LOGS)
+	$(PYTHON) flow/scripts/views_sdc.py $< $@
+
+$(VIEWS_OUT)/ldpc_slice_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_SDC) flow/scripts/views_liberty.tcl | $(VIEWS_LOGS)
+	$(call views_env,$*) VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_SDC) VIEWS_LIB=$@ \
+		$(call views_run, flow/scripts/views_liberty.tcl, liberty_$*)
+
+# Each mode's SDC as the timer reads it on the final layout at SS and FF, with the helper's mean
+# clock arrival resolved to the register pin that it chose.
+$(VIEWS_OUT)/ldpc_slice.%.sdc: flow/ldpc_slice.%.sdc $(VIEWS_ODB) $(VIEWS_SPEF) flow/scripts/views_mode_sdc.tcl | $(VIEWS_LOGS)
+	$(call views_env,SS FF) VIEWS_MODE_SDC=$< VIEWS_OUT_SDC=$@ $(call views_run, flow/scripts/views_mode_sdc.tcl, sdc_$*)
+
+# committed copies for the rebuilt check of sign-off
+views-update: $(VIEWS_OUT)/ldpc_slice.lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/ldpc_slice_$(corner).lib)
+	cp $^ views/
