@@ -15,6 +15,11 @@ views_libs = $(shell $(ORFS) CORNER=$(call views_platform_corner,$(1)) print-LIB
 views_env = VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_CORNERS='$(1)' \
 	$(foreach corner,$(1),VIEWS_LIBS_$(corner)='$(call views_libs,$(corner))')
 
+# The flow's own lists add the RVT buffer that the mode SDCs name as the ports' driving cell.
+views_flow_libs = $(shell $(ORFS) print-$(call views_platform_corner,$(1))_LIB_FILES | sed -n 's/^[A-Z]*_LIB_FILES: //p')
+views_flow_env = VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_CORNERS='$(1)' \
+	$(foreach corner,$(1),VIEWS_LIBS_$(corner)='$(call views_flow_libs,$(corner))')
+
 # the session's log is kept, and shown when it fails
 views_run = $(OPENROAD_VIEWS) $(strip $(1)) > $(VIEWS_LOGS)/$(strip $(2)).log 2>&1 || { tail -30 $(VIEWS_LOGS)/$(strip $(2)).log; exit 1; }
 
@@ -53,7 +58,7 @@ $(VIEWS_OUT)/ldpc_slice_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_SDC) flow/scri
 # Each mode's SDC as the timer reads it on the final layout at SS and FF, with the helper's mean
 # clock arrival resolved to the register pin that it chose.
 $(VIEWS_OUT)/ldpc_slice.%.sdc: flow/ldpc_slice.%.sdc $(VIEWS_ODB) $(VIEWS_SPEF) flow/scripts/views_mode_sdc.tcl | $(VIEWS_LOGS)
-	$(call views_env,SS FF) VIEWS_MODE_SDC=$< VIEWS_OUT_SDC=$@ $(call views_run, flow/scripts/views_mode_sdc.tcl, sdc_$*)
+	$(call views_flow_env,SS FF) VIEWS_MODE_SDC=$< VIEWS_OUT_SDC=$@ $(call views_run, flow/scripts/views_mode_sdc.tcl, sdc_$*)
 
 # committed copies for the rebuilt check of sign-off
 views-update: $(VIEWS_OUT)/ldpc_slice.lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/ldpc_slice_$(corner).lib)
