@@ -18,6 +18,15 @@ sdc = ["flow/ldpc_slice.func.sdc"]
 name = "shift"
 sdc = ["flow/ldpc_slice.shift.sdc"]
 
+# hand-off views: make views writes them from the final database, make views-update copies them here
+[[rebuilt]]
+committed = "views/ldpc_slice.lef"
+built = "build/views/$variant/ldpc_slice.lef"
+
+[[rebuilt]]
+committed = "views/ldpc_slice_*.lib"
+built = "build/views/$variant/ldpc_slice_*.lib"
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]

@@ -7,14 +7,16 @@ SOURCE_VARIANT := $(patsubst %_eco,%,$(FLOW_VARIANT))
 SOURCE_RESULTS := $(FLOW_WORK)/results/asap7/ldpc_slice/$(SOURCE_VARIANT)
 SOURCE_LOGS := $(FLOW_WORK)/logs/asap7/ldpc_slice/$(SOURCE_VARIANT)
 
-SIGNOFF_STEPS ?= signoff-run final-scan-sim final-xcheck slvt-share final-two-min final-check-floorplan
+SIGNOFF_STEPS ?= signoff-run final-scan-sim final-xcheck slvt-share final-two-min final-check-floorplan views-check
 
 .PHONY: signoff signoff-checks signoff-run final-scan-sim final-xcheck final-xcheck-broken \
 	slvt-share slvt-share-test final-two-min two-min-exception-test final-check-floorplan
 
-# the change order's variant is the one signed off
+# The change order's variant is the one signed off. Its views come first, since sign-off compares
+# the committed ones with them.
 signoff:
 	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory views FLOW_VARIANT=$(ECO_VARIANT)
 	$(MAKE) --no-print-directory signoff-checks FLOW_VARIANT=$(ECO_VARIANT)
 
 # Every step runs, side by side, each with its log under FINAL_WORK; the last line counts the
