@@ -536,8 +536,9 @@ Sign-off
 --------
 
 ``make signoff`` rebuilds the flow to the detailed route, runs the change
-order (``make eco``) and then runs ``make signoff-checks`` on the change
-order's flow variant, whose steps are listed below. Every step runs even
+order (``make eco``), writes the hand-off views (``make views``) and then runs
+``make signoff-checks`` on the change order's flow variant, whose steps are
+listed below. Every step runs even
 when an earlier one failed, and the target fails at the end when any step
 failed. A failed rebuild stops the target before the steps, because they would
 judge an older layout. ``make signoff-checks`` alone runs the steps on the
@@ -571,6 +572,12 @@ files of a finished flow.
    * - ``final-check-floorplan``
      - ``flow/scripts/check_floorplan.py`` on ``6_final.odb``
      - the floorplan and scan targets hold
+   * - ``views-check``
+     - ``flow/scripts/views_lef_check.py`` and ``views_lib_check.py`` on the
+       views that ``make views`` wrote, against ``6_final.odb`` and the
+       block's own timing at SS, TT and FF
+     - the LEF matches the database and every port arc of each Liberty view
+       lies within its bound (see :doc:`integration`, Views)
 
 ``FINAL_ODB``, ``FINAL_NETLIST`` and ``FINAL_SPEF`` name the database, the
 netlist and the SPEF, and default to the ``6_final`` files of the flow
@@ -579,6 +586,27 @@ The outputs go to ``build/final_checks/`` (``FINAL_WORK``). ``SIGNOFF_STEPS``
 narrows the list, as in ``make signoff-checks SIGNOFF_STEPS=slvt-share``. The
 scan step takes about 17 minutes, most of it in Verilator.
 ``make final-xcheck-broken`` runs ``xcheck-broken`` on the final netlist.
+
+Hand-off views
+^^^^^^^^^^^^^^
+
+``flow/scripts/views_figures.tcl`` reads the final database, the SPEF and
+the SDC of the views at one corner, with derates taken out as
+``write_timing_model`` takes them out. It writes OpenSTA's JSON report of
+the worst path from each input to each of its endpoints and of the worst path
+to each output, with the clock arrival at every register. ``views_lib_check.py`` forms each arc as the
+model forms it (data delay less the capture clock's latency plus the
+register's setup or hold time, and the output's arrival from the clock edge)
+and compares it with the view at the SDC's load plus the pin's own
+capacitance, which a timer adds to the arc's load. A port with an arc on one
+side only, a falling-edge path, an unread Liberty line or a missing clock path
+fails the check. ``views_lef_check.py`` parses the LEF and fails on any
+statement that it does not read.
+
+``make views-check-test`` writes a slow view from the SDC with the func
+SDC's driving cell added and a fast view with the slow corner loaded as well,
+and moves ``llr_valid`` by 1 um in a copy of the LEF. It passes only when the
+check rejects all three with the expected message.
 
 Rail check
 ^^^^^^^^^^
