@@ -295,7 +295,9 @@ Keep-out
 --------
 
 The 20 x 20 um south-east corner, from x 258.1 to 278.1 um and y 0 to 20 um,
-holds no cell, pin, strap or wire of the block on any layer. The LEF has no
+holds no cell, pin or strap of the block, and routing obstructions on M1 to
+M7 keep the block's wires out of it. The floorplan check of the final
+database verifies the cells, pins, straps and obstructions. The LEF has no
 obstruction there, so the top level can place its process and thermal monitor
 in the corner and route to it from the south or east.
 
@@ -351,19 +353,19 @@ sign-off's ``rebuilt`` check compares them with the ones just built.
      - the functional SDC that the Liberty views were written from
 
 The files without a folder are in ``build/views/VARIANT/`` and are never
-committed. A top level's sign-off configuration names the LEF, the GDS and
-the three Liberty files (by corner) in its ``[[macro]]`` entry for
-``ldpc_slice``. Each Liberty view is written by ``write_timing_model`` in an
-OpenROAD session of its own, with only that corner's cell libraries and the
-SRAMs' typical view loaded, the extracted SPEF read and clocks propagated
+committed. A top level's sign-off configuration names the LEF, the GDS and the
+three Liberty files (by corner) in its ``[[macro]]`` entry for ``ldpc_slice``.
+Each Liberty view is written by ``write_timing_model`` in an OpenROAD session
+of its own, with only that corner's cell libraries and the SRAMs' typical view
+loaded, the extracted SPEF read and clocks propagated
 (``flow/scripts/views_liberty.tcl``). With several corners loaded, every view
 would get the slow clock-to-output (on ``base_eco`` a fast view written with
-SS loaded as well read 855.6 ps on ``dout``, against 593.1 ps). The SDC of the views is the functional
-SDC without its driving cell, which the model would count into every arc
-(on ``base_eco`` at SS, 43 ps more clock-to-output on ``core_clk`` and 21 ps
-on ``fabric_clk``, and setup and hold arcs moved by up to 38 ps), and with
-the port budgets counted from the clock alone, since the model leaves port
-delays and derates out. The model's area is replaced by the
+SS loaded as well read 855.6 ps on ``dout``, against 593.1 ps). The SDC of the
+views is the functional SDC without its driving cell, which the model would
+count into every arc (on ``base_eco`` at SS, 43 ps more clock-to-output on
+``core_clk`` and 21 ps on ``fabric_clk``, and setup and hold arcs moved by up
+to 38 ps), and with the port budgets counted from the clock alone, since the
+model leaves port delays and derates out. The model's area is replaced by the
 outline's.
 
 The mode SDCs name the register clock pin that each budget counts from
