@@ -66,7 +66,6 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -clk_nets fabric_clk -sink_clustering_enable -repair_clock_nets -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export TREE_LEAF_BUFFER ?= BUFx8_ASAP7_75t_L
-export TREE_GATE_X2_LOADS ?= 8
 export TREE_SUBTAP_LOADS ?= 16
 export TREE_SUBTAP_EXTENT ?= 50
 export TREE_BRANCH_LOADS ?= 8

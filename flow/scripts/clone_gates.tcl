@@ -9,8 +9,6 @@ set gates_added 0
 
 source $::env(LDPC_FLOW_DIR)/scripts/tree_clusters.tcl
 set max_extent [ord::microns_to_dbu 40]
-set strong_gate [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
-set strong_gate_loads $::env(TREE_GATE_X2_LOADS)
 
 foreach gate [$block getInsts] {
   set master [$gate getMaster]
@@ -23,22 +21,12 @@ foreach gate [$block getInsts] {
     if {[$iterm isInputSignal]} { lappend sinks $iterm }
   }
   if {![llength $sinks]} continue
-  set entries [lmap sink $sinks {list $sink {*}[iterm_location $sink]}]
-  set groups [bisect $entries $cluster_size $max_extent]
-  if {[llength $groups] == 1 && [llength $sinks] > $strong_gate_loads} {
-    set groups [bisect $entries [expr {([llength $sinks] + 1) / 2}] $max_extent]
-  }
+  set groups [bisect [lmap sink $sinks {list $sink {*}[iterm_location $sink]}] $cluster_size $max_extent]
   if {[llength $groups] < 2} continue
-
-  # A clone over more than strong_gate_loads registers is an ICGx2. The original gate keeps the
-  # smallest group, since resizing it in place would leave the timer with stale pins.
-  set groups [lsort -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $groups]
   foreach group [lrange $groups 1 end] {
     incr gates_added
     set name "[$gate getName]_clone$gates_added"
-    set clone_master $master
-    if {[llength $group] > $strong_gate_loads} { set clone_master $strong_gate }
-    set clone [odb::dbInst_create $block $clone_master $name]
+    set clone [odb::dbInst_create $block $master $name]
     foreach pin {CLK ENA SE} {
       [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }

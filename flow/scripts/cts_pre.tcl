@@ -13,5 +13,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "sram clock pins taken off the tree: [llength $::sram_clock_pins]"
 
+# Synthesis maps every gate to ICGx1, whose output reaches 116 ps of slew at SS over 5 to 8
+# registers (ICGx5: about 60 ps over 24). Each gate becomes an ICGx5 before it is cloned.
+foreach gate [get_cells -filter "ref_name == $::env(CLOCK_GATE_CELL)" *] {
+  replace_cell $gate ICGx5_ASAP7_75t_L
+}
+
 source $::env(LDPC_FLOW_DIR)/scripts/clone_gates.tcl
 source $::env(LDPC_FLOW_DIR)/scripts/tree_plan.tcl
