@@ -231,7 +231,7 @@ eco-repair:
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/clock_period.txt $(ECO_RESULTS)/
 	$(ECO_STEP) $(ECO_RESULTS)/5_2_eco_first.sha $(ECO_RESULTS)/5_2_eco_first.odb \
-		$(ECO_SOURCE_FILES) $(ECO_SCRIPTS)/eco.tcl $(ECO_SCRIPTS)/eco_common.tcl -- \
+		$(ECO_SOURCE_FILES) $(ECO_SCRIPTS)/eco.tcl $(ECO_SCRIPTS)/eco_common.tcl $(ECO_SCRIPTS)/eco_nets.tcl -- \
 		env $(ECO_ENV) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_repair
 	$(ECO_STEP) $(ECO_RESULTS)/5_2_eco_repaired.sha $(ECO_RESULTS)/5_2_eco_repaired.odb \
 		$(ECO_RESULTS)/5_2_eco_first.odb $(ECO_SCRIPTS)/eco_second.tcl $(ECO_SCRIPTS)/eco_common.tcl \
@@ -243,10 +243,11 @@ eco-fanout:
 		$(ECO_RESULTS)/5_2_eco_repaired.odb $(ECO_SCRIPTS)/eco_fanout.tcl $(ECO_SCRIPTS)/eco_common.tcl -- \
 		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_fanout.tcl RUN_LOG_NAME_STEM=5_2_eco_fanout
 
-# the flow's own detailed route, to its last iteration
+# the flow's own detailed route, to its last iteration, of the nets that the change order touched
 eco-route:
 	$(ECO_STEP) $(ECO_RESULTS)/5_2_route.sha $(ECO_RESULTS)/5_2_route.odb \
-		$(ECO_RESULTS)/5_2_eco_fanout.odb $(ECO_SCRIPTS)/eco_route.tcl -- \
+		$(ECO_RESULTS)/5_2_eco_fanout.odb $(ECO_RESULTS)/eco_nets_routed.txt $(ECO_SCRIPTS)/eco_route.tcl \
+		$(ECO_SCRIPTS)/eco_nets.tcl -- \
 		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route
 
 eco-finish:

@@ -13,6 +13,10 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
+# nets of the routed database, to find those that the change order touches
+source $::env(LDPC_FLOW_DIR)/scripts/eco_nets.tcl
+write_net_signatures $::env(RESULTS_DIR)/eco_nets_routed.txt
+
 # extracted parasitics, read for each corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -1,6 +1,4 @@
-# Detailed route of the change order. Every signal wire is taken off and the design is routed
-# again on its global route guides: routed over the wires it had, the router's first iteration
-# took 77 GB at 20% against 45 GB for a fresh route (runs/17).
+# Detailed route of the change order, on the global route guides of every net.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_eco_fanout.odb 5_1_grt.sdc
 
@@ -50,14 +48,21 @@ if {[llength $left] > 0 || ![grt::have_routes]} {
   error "eco route: nets without global route guides: [lmap net $left {$net getName}]"
 }
 
+# Only the nets that the change order touched lose their wires, and the router routes them
+# among the wires that the rest keep. ECO_ROUTE_ALL=1 takes every signal wire off instead.
+source $::env(LDPC_FLOW_DIR)/scripts/eco_nets.tcl
+if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+  set nets [lmap net [[ord::get_db_block] getNets] {expr {[$net isSpecial] ? [continue] : $net}}]
+} else {
+  set nets [changed_nets $::env(RESULTS_DIR)/eco_nets_routed.txt]
+}
 set removed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial]} continue
+foreach net $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr removed
   }
 }
-puts "eco route: wires of $removed nets taken off"
+puts "eco route: [llength $nets] nets to route, wires of $removed taken off"
 source $::env(SCRIPTS_DIR)/detail_route.tcl
