@@ -97,6 +97,10 @@ Record                      Stage reached           WNS (ps)  TNS (ps)   Hold (p
                             (basetm)
 22_rtl_copies               rtl check (trial        -         -          -           -                -       32,491 (synthesis)
                             synthesis, floorplan)
+23_tree_report              tree report (base,      -         -          -           -                -       14,470 tree buffers
+                            base_eco)
+24_planned_tree             planned tree (treeH,    -         -          -           -                -       920 tree buffers
+                            no timing repair)
 ==========================  ======================  ========  =========  ==========  ===============  ======  ===================
 
 (1) Not meaningful: the port budgets were not re-read after the stock clock tree step.
