@@ -7,10 +7,11 @@ SOURCE_VARIANT := $(patsubst %_eco,%,$(FLOW_VARIANT))
 SOURCE_RESULTS := $(FLOW_WORK)/results/asap7/ldpc_slice/$(SOURCE_VARIANT)
 SOURCE_LOGS := $(FLOW_WORK)/logs/asap7/ldpc_slice/$(SOURCE_VARIANT)
 
-SIGNOFF_STEPS ?= signoff-run final-scan-sim final-xcheck slvt-share final-two-min final-check-floorplan views-check
+SIGNOFF_STEPS ?= signoff-run final-scan-sim final-xcheck slvt-share final-two-min final-check-floorplan views-check \
+	final-tree-report
 
 .PHONY: signoff signoff-checks signoff-run final-scan-sim final-xcheck final-xcheck-broken \
-	slvt-share slvt-share-test final-two-min two-min-exception-test final-check-floorplan
+	slvt-share slvt-share-test final-two-min two-min-exception-test final-check-floorplan final-tree-report
 
 # The change order's variant is the one signed off. Its views come first, since sign-off compares
 # the committed ones with them.
@@ -100,6 +101,10 @@ two-min-exception-test:
 		$(FINAL_WORK)/two_min_one_net.log
 	rm -f $(FINAL_WORK)/one_net.spef
 	@echo "two-min report rejected both exceptions, the missing SPEF and the SPEF of one net"
+
+# the register clock tree of the final layout with its extracted parasitics, at SS, TT and FF
+final-tree-report:
+	$(MAKE) --no-print-directory tree-report STAGE=final
 
 final-check-floorplan:
 	openroad -python -exit flow/scripts/check_floorplan.py --floorplan $(SOURCE_RESULTS)/2_floorplan.odb $(FINAL_ODB)

@@ -120,7 +120,7 @@ on it.
 | `make power-sources` | writes `signoff/ldpc_slice.power.toml`, the bump feed points for sign-off's drop analysis, from the floorplan |
 | `make scan-sim`, `make xcheck` | scan shift of the placed netlist in Verilator and the four-state reset run of the synthesized netlist in Icarus (see doc/verification.rst) |
 | `make signoff` | rebuilds the flow to the detailed route, runs `make eco`, then `make views` and `make signoff-checks` on the change order's variant |
-| `make signoff-checks` | `signoff run --record` (with `-D variant=` the flow variant) and the project's own checks on the final layout: scan shift, four-state reset, SLVT share, two-minimum loop report, floorplan check and views check (see doc/verification.rst) |
+| `make signoff-checks` | `signoff run --record` (with `-D variant=` the flow variant) and the project's own checks on the final layout: scan shift, four-state reset, SLVT share, two-minimum loop report, floorplan check, views check and the tree report (see doc/verification.rst) |
 | `make views` | hand-off views of the final database in `build/views/VARIANT/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode (see doc/integration.rst); `VIEWS_RESULTS` names another results folder |
 | `make views-check`, `make views-check-test` | the LEF against the final database and each Liberty view against the block's own timing at its corner; the test shows the check failing on a view written with the driving cell or with two corners loaded, and on a moved pin |
 | `make views-update` | copies the built LEF and Liberty to `views/`, which sign-off's rebuilt check compares with the built ones |
