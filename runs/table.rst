@@ -101,6 +101,10 @@ Record                      Stage reached           WNS (ps)  TNS (ps)   Hold (p
                             base_eco)
 24_planned_tree             planned tree (treeH,    -         -          -           -                -       920 tree buffers
                             no timing repair)
+25_rebuild_to_global_route  clock tree (rebuild     -0.8      -1.2       +4.8        -                -       1,690 hold buffers
+                            of 2878936, 8b828da)
+25_rebuild_to_global_route  global route            +2.1      0.0        +5.0        0                -       +579 and +6
+                            (rebuild)                                                                         buffers, 99 hold
 ==========================  ======================  ========  =========  ==========  ===============  ======  ===================
 
 (1) Not meaningful: the port budgets were not re-read after the stock clock tree step.
@@ -112,3 +116,19 @@ run 13). Runs 07 and 08 used the RTL of c526011, whose netlist lost four rotator
 synthesis (runs/09). The global route figures of runs 13 to 15 use global route parasitics after
 the hook named in each record, with no timing repair. The DRC column counts the detailed router's
 own markers, except for the sign-off rows of runs 17 and 21, which give sign-off's routing check.
+
+Stage times
+-----------
+
+Wall times of the stages of the last clean rebuild (runs/25), from each stage's log, with the
+thread count that make passed to the flow.
+
+==============  ===========  =======
+Stage           Wall time    Threads
+==============  ===========  =======
+synthesis       5 min 16 s   1
+floorplan       1 min 54 s   8
+placement       23 min 10 s  8
+tree stage      16 min 56 s  8
+global route    1 h 07 min   8
+==============  ===========  =======

@@ -22,8 +22,13 @@ Since that run the RTL makes the enable and Q buffer pointer copies itself
 and writes `pk_word[5]` as a constant (runs/22), and the tree stage builds a
 planned register tree of 8 levels and 920 buffers in place of the tree
 builder's 16 levels and 14,470 buffers, with the register arrivals spread
-over 88.2 ps at SS in place of 190.2 ps on a trial (runs/24). A rebuild from
-synthesis with both is under way; its figures are not in the table below.
+over 88.2 ps at SS in place of 190.2 ps on a trial (runs/24). A clean
+rebuild from synthesis with both (commit 8b828da) has reached the global
+route with no overflow, setup +2.1 ps at SS and hold +5.0 ps after repair
+at both corners, 1,857 hold buffers in place of 6,020, and the core_clk port
+registers within 26.7 ps of the clock mean (runs/25). Its detailed route,
+change order and sign-off are still to run, so its figures are not in the
+table below.
 
 ## Targets and results
 
