@@ -51,13 +51,13 @@ $(VIEWS_OUT)/ldpc_slice.lef: $(VIEWS_ODB) flow/scripts/views_lef.tcl | $(VIEWS_L
 $(VIEWS_SDC): flow/ldpc_slice.func.sdc flow/scripts/views_sdc.py | $(VIEWS_LOGS)
 	$(PYTHON) flow/scripts/views_sdc.py $< $@
 
-$(VIEWS_OUT)/ldpc_slice_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_SDC) flow/scripts/views_liberty.tcl | $(VIEWS_LOGS)
+$(VIEWS_OUT)/ldpc_slice_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_SDC) flow/scripts/views_liberty.tcl flow/scripts/views_load.tcl | $(VIEWS_LOGS)
 	$(call views_env,$*) VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_SDC) VIEWS_LIB=$@ \
 		$(call views_run, flow/scripts/views_liberty.tcl, liberty_$*)
 
 # Each mode's SDC as the timer reads it on the final layout at SS and FF, with the helper's mean
 # clock arrival resolved to the register pin that it chose.
-$(VIEWS_OUT)/ldpc_slice.%.sdc: flow/ldpc_slice.%.sdc $(VIEWS_ODB) $(VIEWS_SPEF) flow/scripts/views_mode_sdc.tcl | $(VIEWS_LOGS)
+$(VIEWS_OUT)/ldpc_slice.%.sdc: flow/ldpc_slice.%.sdc $(VIEWS_ODB) $(VIEWS_SPEF) flow/scripts/views_mode_sdc.tcl flow/scripts/views_load.tcl | $(VIEWS_LOGS)
 	$(call views_flow_env,SS FF) VIEWS_MODE_SDC=$< VIEWS_OUT_SDC=$@ $(call views_run, flow/scripts/views_mode_sdc.tcl, sdc_$*)
 
 # committed copies for the rebuilt check of sign-off

@@ -4,14 +4,7 @@ set corner $::env(VIEWS_CORNER)
 # libraries
 # The views are written with one corner loaded. With several, write_timing_model gives every
 # corner's view the slow clock-to-output; views-check-test loads two on purpose.
-set corners $::env(VIEWS_CORNERS)
-define_corners {*}$corners
-foreach name $corners {
-  foreach lib $::env(VIEWS_LIBS_$name) {
-    read_liberty -corner $name $lib
-  }
-}
-read_db $::env(VIEWS_ODB)
+source [file join [file dirname [info script]] views_load.tcl]
 
 # constraints and parasitics
 set ::clock_tree_built 1

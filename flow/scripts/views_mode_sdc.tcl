@@ -1,14 +1,7 @@
 set start [clock seconds]
 
 # the slow and fast corners, so that the mean clock arrival picks one register near the mean at both
-set corners $::env(VIEWS_CORNERS)
-define_corners {*}$corners
-foreach name $corners {
-  foreach lib $::env(VIEWS_LIBS_$name) {
-    read_liberty -corner $name $lib
-  }
-}
-read_db $::env(VIEWS_ODB)
+source [file join [file dirname [info script]] views_load.tcl]
 foreach name $corners {
   read_spef -corner $name $::env(VIEWS_SPEF)
 }
