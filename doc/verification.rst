@@ -317,6 +317,16 @@ This testbench does not check the following:
   core received until the first handshake after the release, while the fabric
   reset row of :doc:`interface` gives the default.
 
+Register copies
+---------------
+
+The RTL holds copies of ``advance``, ``copy_4``, ``start_6`` and the Q buffer read pointer
+(see the microarchitecture's register copies). Assertions in the scheduler, the processor and
+the Q buffer check in every cycle out of reset that each copy equals its original, so every
+bench run also checks the copies. ``make copies-assert-test`` builds the bench with one lane
+group's copy of ``advance`` held at 1 and expects the workload run to stop at the scheduler's
+assertion.
+
 Mutants
 -------
 
