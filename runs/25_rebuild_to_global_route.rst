@@ -71,8 +71,45 @@ faster. The worst clock slew at the tree stage, 59.2 ps at TT, is that of one cl
 buffers at the global route, 1,504 lie on the scan chains and 353 on functional paths
 (builder's tree: 6,020, 5,227 on the chains).
 
+Power and static drop at the global route
+-----------------------------------------
+
+``flow/scripts/static_ir.tcl`` (vectorless power at the SDC's periods, TT, SRAMs at full power,
+the plan's bumps) read the global route databases of this build and of ``base``. It is not
+sign-off's analysis, which takes the workload's activity on the final layout.
+
+================  ==============  ============  ==========  ==========
+Database          Total power     Clock power   VDD drop    VSS drop
+================  ==============  ============  ==========  ==========
+``base``          343 mW          88.1 mW       3.56%       3.08%
+this build        266 mW          23.6 mW       3.73%       2.23%
+================  ==============  ============  ==========  ==========
+
+The worst VDD drop of both lies at x 20 um beside the pin face of ``u_llr_ram_1``, not at the
+tree, so the planned tree takes three quarters of the clock power off but leaves that spot as
+it was.
+
+Sign-off checks on the global route
+-----------------------------------
+
+``signoff run`` with a copy of ``signoff/ldpc_slice.toml`` (outside the repository) whose
+database is this build's ``5_1_grt.odb``, ``--only rtl,gatesim,size``:
+
+=========  ==================  ===============================================================
+Check      Result              Note
+=========  ==================  ===============================================================
+size       2 of 2 items pass   126,050 synthesized cells
+rtl        7 of 7 items pass   5 of 88,297 compare points rest on 20,000 random cycles
+                               (``u_packer.ones_q[0]`` to ``[4]``); 1659 s
+gatesim    24 of 24 pass       synthesized netlist and the netlist of the global route; 1935 s
+=========  ==================  ===============================================================
+
+The clean rebuild's ``base_eco`` failed rtl at 7,133 registers (runs/21); with the synthesis
+names, the RTL copies and ``pk_word[5]`` as a constant, no register is left without a partner.
+``signoff run --early`` on the placed database passed placement, constrained, exceptions and
+sdc.
+
 Not run
 -------
 
-The detailed route, the change order and sign-off of this build. Sign-off's checks that the
-global route database can serve ran beside it (below).
+The detailed route, the change order, the final layout and the rest of sign-off of this build.
