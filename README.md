@@ -42,7 +42,7 @@ source names another run.
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.9% and 98.4%; 28 of 30 and 17 of 20 | sign-off coverage, mutants (runs/22) |
 | Gate-level runs | all pass | 24 of 24 | sign-off gatesim |
 | Netlist against synthesis, structure, crossings | pass | pass | sign-off equiv, structure, crossings |
-| RTL against netlist | every register paired | 7,133 of 28,476 registers unpaired (array bit names); 0 on the floorplan of the RTL copies (runs/22) | sign-off rtl |
+| RTL against netlist | every register paired | 7,133 of 28,476 registers unpaired (array bit names); passes on the floorplan of the RTL copies (runs/22) and on the rebuild's global route (runs/25) | sign-off rtl |
 | Setup at SS, TT, FF | 950 ps | SS -230.7 ps at 229 endpoints, TT -14.4 ps at 1 | sign-off slack |
 | Hold | met at every corner | +3.5 ps | sign-off slack |
 | Port skew | within 47.5 ps of the clock mean | 88.6 ps at SS | sign-off clocks |
