@@ -76,8 +76,8 @@ plan.
      - Shift paths untimed in the flow, because OpenSTA passes no clock
        through an ASAP7 clock gate whose enable is held at 1.
      - minor
-     - The flow's SDC leaves scan_en and test_mode free; only the sign-off
-       shift mode applies case analysis.
+     - The flow's SDC leaves scan_en and test_mode free. The sign-off shift
+       mode holds scan_en at 1 and leaves test_mode free as well.
      - early and full sign-off in the shift mode
    * - 9
      - Packer granted a bank in a bubble step while a write-back to that

@@ -289,7 +289,10 @@ eight chains, ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 6 on
 ``core_clk`` and chain 7 on ``fabric_clk``. Each stage goes from QN to SI and
 inverts. The chain lengths and which chains invert are given in
 :doc:`verification` (Scan shift). Every port has a budget of 2.5 ns in and
-out against its clock in this mode (``flow/ldpc_slice.shift.sdc``).
+out against its clock in this mode (``flow/ldpc_slice.shift.sdc``). That SDC
+holds ``scan_en`` at 1 and leaves ``test_mode`` free, because OpenSTA passes
+no clock edge through an ICG whose test enable is held, so every register
+behind a clock gate is timed in shift.
 
 Keep-out
 --------

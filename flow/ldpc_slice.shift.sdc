@@ -14,9 +14,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # shift mode
-# scan_en selects the chains and test_mode opens every clock gate and holds the SRAM enables off.
+# scan_en selects the chains. test_mode stays free, because OpenSTA passes no clock edge through an
+# ICG whose test enable is held, and the registers behind every gate would go untimed. The SRAM
+# paths it would hold off are timed at the shift period instead.
 set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
 
 # port electrical
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
