@@ -267,8 +267,8 @@ run while its reset is held.
        its snapshot, and one whose step 0 comes 9 fabric cycles after the
        reset ends takes the defaults.
 
-The minimum covers the synchronizer, the local reset register of each unit
-and a margin. The resets may be asserted alone or together, in any order.
+The minimum covers the synchronizer (two cycles), the synchronous reset of
+every flip-flop at the following edge (one cycle) and a margin. The resets may be asserted alone or together, in any order.
 While a domain is in reset its ports take nothing: ``llr_ready`` and
 ``dout_valid`` are low, and ``ahb_hreadyout`` is high with no transfer taken.
 A transfer in the first cycle after the synchronized reset ends is taken

@@ -52,6 +52,8 @@ LLR input
 A codeword is 960 beats. Beat k carries codeword bits 8k to 8k + 7, bit 8k + i
 in ``llr_data[5i+4:5i]``. Codeword bit 320p + 32v + z is lane z of VN v at ring
 position p. The value -16 is taken as -15. Positive LLRs favour bit 0.
+``llr_valid`` may fall before its beat is taken. Only a beat with ``llr_valid``
+and ``llr_ready`` high at a ``core_clk`` edge is taken.
 
 The beat with ``llr_start`` high is beat 0 of a codeword. Framing:
 
@@ -97,8 +99,9 @@ response.
 Offset   Name            Type  Reset       Description
 =======  ==============  ====  ==========  =====================================================
 0x000    ID              RO    0x4C445043  identification
-0x004    CTRL            RW    0x00000005  bits 2 to 0: rotations per codeword, 3 to 6; a write
-                                           of another value leaves the field unchanged
+0x004    CTRL            RW    0x00000005  bits 2 to 0: rotations per codeword, 3 to 6; bits 31
+                                           to 3 are ignored on write and read as 0; a write whose
+                                           bits 2 to 0 are not 3 to 6 leaves the field unchanged
 0x008    CW_COUNT        RO    0           codewords sent (bits 15 to 0)
 0x00C    FAIL_COUNT      RO    0           codewords sent with a nonzero unsatisfied count
 0x010    LAST_UNSAT      RO    0           unsatisfied count of the last codeword sent
@@ -110,7 +113,7 @@ Offset   Name            Type  Reset       Description
 
 The counters are 16 bits, saturating, and are cleared by the core reset. They
 are copies taken through the status handshake and trail the core by at most
-24 core cycles. The block decodes address bits 11 to 2, so a read at a
+24 core cycles. The bits above each counter read as 0. The block decodes address bits 11 to 2, so a read at a
 non-aligned address returns the word that contains it.
 
 Ordering of colliding requests
@@ -120,9 +123,10 @@ Ordering of colliding requests
 Requests that meet                             Outcome
 =============================================  ==============================================
 CTRL write and step 0 of a codeword            order free: the codeword takes the old or the
-                                               new value, whichever has crossed when its
-                                               step 0 is issued; every later codeword takes
-                                               the new value
+                                               new value, whichever has crossed when the
+                                               scheduler decides its step 0, 12 cycles before
+                                               it issues it; every later codeword takes the
+                                               new value
 two CTRL writes in a row                       the last write wins; an intermediate value may
                                                or may not be used by a codeword
 CTRL read after a write                        returns the written value on the next transfer

@@ -112,9 +112,9 @@ Configuration snapshot
 ^^^^^^^^^^^^^^^^^^^^^^
 
 The rotation count is sampled from the core copy of the ``CTRL`` register when
-the scheduler issues step 0 of a codeword. A codeword still loading or waiting
-in the LLR ring at that moment counts as a later codeword and takes the value
-present at its own step 0.
+the scheduler decides step 0 of a codeword, 12 cycles before it issues it. A
+codeword still loading or waiting in the LLR ring at that moment counts as a
+later codeword and takes the value present when its own step 0 is decided.
 
 Memories
 --------
@@ -308,8 +308,8 @@ fabric_rst_n   8 fabric_clk cycles      registers return to their defaults; the 
                                         (9 fabric cycles after the reset ends) takes them
 =============  =======================  ====================================================
 
-The minimum length covers the synchronizer (two cycles), the local reset
-register of each unit (one cycle) and a margin. While a domain is in reset its
+The minimum length covers the synchronizer (two cycles), the synchronous
+reset of every flip-flop at the following edge (one cycle) and a margin. While a domain is in reset its
 ports accept nothing: ``llr_ready`` and ``dout_valid`` are low, and
 ``ahb_hreadyout`` is high with no transfer taken.
 

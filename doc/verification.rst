@@ -307,7 +307,7 @@ This testbench does not check the following:
   netlist simulations below covers the outputs after reset.
 - Scan shift and the shift mode, which the netlist simulations below cover.
 - Saturation of the 16-bit counters. The runs are too short to reach it.
-- ``CTRL`` bits 31 to 3, which the specification leaves open.
+- ``CTRL`` bits 31 to 3 and the bits above each counter.
 - The rule that every codeword after one that took a new ``CTRL`` value also
   takes it. Where the rotation count is left open, each codeword is checked
   against its own set of allowed values.
