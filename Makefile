@@ -24,7 +24,8 @@ ci-early:
 	signoff run signoff/ldpc_slice.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb -j 8 -D variant=$(FLOW_VARIANT)
 
 ci-check-floorplan:
-	CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb MOVED_ODB=$(FLOW_WORK)/moved_pin.odb openroad -no_init -exit flow/scripts/move_pin.tcl
-	! $(CHECK_FLOORPLAN) $(FLOW_WORK)/moved_pin.odb > $(FLOW_WORK)/check_floorplan_test.log
+	CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb MOVED_ODB=$(FLOW_WORK)/floorplan_faults.odb openroad -no_init -exit flow/scripts/floorplan_faults.tcl
+	! $(CHECK_FLOORPLAN) $(FLOW_WORK)/floorplan_faults.odb > $(FLOW_WORK)/check_floorplan_test.log
 	grep -q "FAIL: pin llr_valid is on the north edge, not the west edge" $(FLOW_WORK)/check_floorplan_test.log
-	@echo "check-floorplan rejected the moved pin"
+	grep -q "FAIL: 1 scan flops are on no chain" $(FLOW_WORK)/check_floorplan_test.log
+	@echo "check-floorplan rejected the moved pin and the flop off its chain"

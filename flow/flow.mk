@@ -75,12 +75,13 @@ early: place
 check-floorplan: place
 	$(CHECK_FLOORPLAN) $(PLACED_ODB)
 
-# The check must reject a database in which one pin has left its edge.
+# The check must reject a database in which one pin has left its edge and one flop its chain.
 check-floorplan-test: place
-	CHECK_ODB=$(PLACED_ODB) MOVED_ODB=$(FLOW_WORK)/moved_pin.odb openroad -no_init -exit flow/scripts/move_pin.tcl
-	! $(CHECK_FLOORPLAN) $(FLOW_WORK)/moved_pin.odb > $(FLOW_LOGS)/check_floorplan_test.log
+	CHECK_ODB=$(PLACED_ODB) MOVED_ODB=$(FLOW_WORK)/floorplan_faults.odb openroad -no_init -exit flow/scripts/floorplan_faults.tcl
+	! $(CHECK_FLOORPLAN) $(FLOW_WORK)/floorplan_faults.odb > $(FLOW_LOGS)/check_floorplan_test.log
 	grep -q "FAIL: pin llr_valid is on the north edge, not the west edge" $(FLOW_LOGS)/check_floorplan_test.log
-	@echo "check-floorplan rejected the moved pin"
+	grep -q "FAIL: 1 scan flops are on no chain" $(FLOW_LOGS)/check_floorplan_test.log
+	@echo "check-floorplan rejected the moved pin and the flop off its chain"
 
 # every row's rails reach the straps within 6 um (a strap pitch is 5.4 um)
 RAIL_CHECK = RAIL_MAX_GAP=6.0 openroad -no_init -exit flow/scripts/rail_check.tcl

@@ -311,18 +311,6 @@ def scan_loads(net):
     return found
 
 
-def upstream(net):
-    """ids of the net and of the nets behind it through buffers"""
-    ids = set()
-    while net is not None and net.getId() not in ids:
-        ids.add(net.getId())
-        driver = driver_of(net)
-        if driver is None or not is_buffer(driver.getInst().getMaster()):
-            break
-        net = driver.getInst().findITerm("A").getNet()
-    return ids
-
-
 def check_chains(block):
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
     if not flops:
@@ -372,15 +360,7 @@ def check_chains(block):
         if members and first_stage(members[-1], clock):
             fail(f"chain {chain} ends on the synchronizer stage {plain(members[-1].getName())}")
         print(f"chain {chain}: {len(members)} flops on {clock}")
-    # enable register copies take their D net on SI, or a buffered copy of it, and hold their
-    # value in shift
-    copies = [flop for flop in flops if flop.getName() not in visited
-              and flop.findITerm("SI").getNet() is not None
-              and upstream(flop.findITerm("SI").getNet()) & upstream(flop.findITerm("D").getNet())]
-    if copies:
-        print(f"{len(copies)} scan flops off the chains with SI on their D net or a buffered copy, "
-              f"such as {plain(copies[0].getName())}")
-    missing = [flop for flop in flops if flop.getName() not in visited and flop not in copies]
+    missing = [flop for flop in flops if flop.getName() not in visited]
     if missing:
         fail(f"{len(missing)} scan flops are on no chain, such as {plain(missing[0].getName())}")
 
