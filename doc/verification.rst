@@ -628,6 +628,17 @@ hard placement blockage are left out. It runs in CI after the flow step.
 ``make rail-check-test`` takes the vias of one rail off over 20 um in a copy
 of the floorplan and passes only when the check then fails on that rail.
 
+Shift-mode SDC check
+^^^^^^^^^^^^^^^^^^^^
+
+``make shift-sdc-check`` reads the placed database (``SHIFT_ODB``) with the
+shift SDC and placement parasitics and fails where an input of a scan flop is
+an unconstrained endpoint in OpenSTA's ``check_setup``. A held test enable on
+an ICG stops the clock edge there, so this is where registers behind a clock
+gate would drop out of shift timing. ``make shift-sdc-check-test`` adds
+``set_case_analysis 1`` on ``test_mode`` to a copy of the SDC and passes only
+when the check then fails. Both run in CI on the global placement.
+
 Flow tools
 ^^^^^^^^^^
 

@@ -23,7 +23,7 @@ ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(strip $(1)) RUN_LOG_NAME_STEM=$(st
 
 .PHONY: synth floorplan place cts grt route final ci-flow early check-floorplan check-floorplan-test ir flow-clean layout-picture \
 	layout-picture-test congestion-map congestion-map-test \
-	rail-check rail-check-test \
+	rail-check rail-check-test shift-sdc-check shift-sdc-check-test \
 	tile-density final-timing flow-tools-test
 
 # A stage is rebuilt when the content of its inputs changes: each source file gets back the time
@@ -82,6 +82,22 @@ check-floorplan-test: place
 	grep -q "FAIL: pin llr_valid is on the north edge, not the west edge" $(FLOW_LOGS)/check_floorplan_test.log
 	grep -q "FAIL: 1 scan flops are on no chain" $(FLOW_LOGS)/check_floorplan_test.log
 	@echo "check-floorplan rejected the moved pin and the flop off its chain"
+
+# every scan flop is timed in the shift mode
+SHIFT_ODB ?= $(PLACED_ODB)
+SHIFT_BAD_SDC := $(FLOW_WORK)/shift_test_mode_held.sdc
+shift-sdc-check:
+	CHECK_ODB=$(SHIFT_ODB) CHECK_SDC=$(CURDIR)/flow/ldpc_slice.shift.sdc $(call ORFS_RUN, flow/scripts/shift_clocked.tcl, shift_clocked)
+
+# The check must fail on the shift SDC with test_mode held at 1.
+shift-sdc-check-test:
+	sed 's/^set_case_analysis 1 \[get_ports scan_en\]$$/&\nset_case_analysis 1 [get_ports test_mode]/' \
+		flow/ldpc_slice.shift.sdc > $(SHIFT_BAD_SDC)
+	grep -q "^set_case_analysis 1 \[get_ports test_mode\]" $(SHIFT_BAD_SDC)
+	! CHECK_ODB=$(SHIFT_ODB) CHECK_SDC=$(SHIFT_BAD_SDC) $(call ORFS_RUN, flow/scripts/shift_clocked.tcl, shift_clocked_test) \
+		> $(FLOW_LOGS)/shift_clocked_test.out 2>&1
+	grep -q "^FAIL: [0-9]* scan flops have an untimed input" $(FLOW_LOGS)/shift_clocked_test.out
+	@echo "the shift SDC check rejected test_mode held at 1"
 
 # every row's rails reach the straps within 6 um (a strap pitch is 5.4 um)
 RAIL_CHECK = RAIL_MAX_GAP=6.0 openroad -no_init -exit flow/scripts/rail_check.tcl

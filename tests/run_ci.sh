@@ -26,6 +26,8 @@ step rail-check make rail-check
 step rail-check-test make rail-check-test
 step early make ci-early
 step floorplan-check make ci-check-floorplan
+step shift-sdc make shift-sdc-check SHIFT_ODB=build/flow/results/asap7/ldpc_slice/base/3_3_place_gp.odb
+step shift-sdc-test make shift-sdc-check-test SHIFT_ODB=build/flow/results/asap7/ldpc_slice/base/3_3_place_gp.odb
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

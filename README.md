@@ -113,7 +113,7 @@ on it.
 | `make model` | code and schedule checks of the reference model |
 | `make test` | builds the testbench with Verilator and runs its twelve runs |
 | `make ci-flow` | synthesis, floorplan and global placement, with the flow's constraint, macro and supply checks |
-| `make ci` | the continuous-integration run: the three above, the tests of the change order's SPEF merge and of the source times (`make flow-tools-test`), the rail check and its test, `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --early` on the placed database and the floorplan and scan check |
+| `make ci` | the continuous-integration run: the three above, the tests of the change order's SPEF merge and of the source times (`make flow-tools-test`), the rail check and its test, `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --early` on the placed database, the floorplan and scan check and its test, and the shift-mode SDC check and its test |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow through detailed placement, the project's clock tree stage, global route, detailed route and the final database and GDS; `make route` stops unless memory and swap together reach 56 GB |
 | `make eco` | change order on the detailed route, in the flow variant `FLOW_VARIANT_eco`: repair on the extracted route with a clock buffer of their own for port registers clocked late, then a second round with the changed nets' global route estimates merged into the extracted parasitics (`eco-repair`), the nets of the test_mode fanout cone rebuilt as buffer trees by length (`eco-fanout`), detailed route of the nets that it touched (`eco-route`), fill, final report and GDS (`eco-finish`); each step runs again only when the content of its inputs or its command changes (runs/17 to runs/19) |
 | `make final-timing` | setup and hold of the final database with its extracted parasitics read for each corner, grouped by endpoint pin and start |
@@ -122,6 +122,7 @@ on it.
 | `make layout-picture` | draws `doc/images/layout.png` from `LAYOUT_ODB` (by default the variant's `6_final.odb`): cell density, macros, keep-out and clock tree; `make layout-picture-test` shows it failing on a missing database |
 | `make congestion-map` | draws `doc/images/congestion.png` from the variant's detailed route markers and the global route congestion reports of the variant it was routed from, and prints the markers by region, type and layer; `make congestion-map-test` shows it failing on an unreadable report line and a missing report |
 | `make rail-check` | fails where a row's supply rail has no via to the straps over more than 6 um, on the floorplan; `make rail-check-test` shows it failing on a rail whose vias were taken off |
+| `make shift-sdc-check` | fails where a scan flop has an untimed input in the shift mode, on the placement; `make shift-sdc-check-test` shows it failing on the shift SDC with `test_mode` held at 1 |
 | `make power-sources` | writes `signoff/ldpc_slice.power.toml`, the bump feed points for sign-off's drop analysis, from the floorplan |
 | `make scan-sim`, `make xcheck` | scan shift of the placed netlist in Verilator and the four-state reset run of the synthesized netlist in Icarus (see doc/verification.rst) |
 | `make signoff` | rebuilds the flow to the detailed route, runs `make eco`, then `make views` and `make signoff-checks` on the change order's variant |
