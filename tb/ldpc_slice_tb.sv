@@ -1688,6 +1688,545 @@ module ldpc_slice_tb;
     check_counters("after random traffic");
   endtask
 
+  // crossing observation
+
+  real ctrl_change_ns[$];
+  int ctrl_change_value[$];
+  real frame_change_ns[int];
+  real poll_edge_ns[$];
+  logic [31:0] poll_data[$];
+
+  // The core copy of CTRL and the core framing error count show at no port.
+  // tb/ldpc_crossing_probe.sv, bound into the slice for the reset_timing run
+  // only, writes them here; without it that run measures nothing and fails.
+  logic [2:0] core_rotations = 'x;
+
+  function automatic void note_core_rotations(logic [2:0] value);
+    core_rotations = value;
+    ctrl_change_ns.push_back($realtime);
+    ctrl_change_value.push_back(int'(value));
+  endfunction
+
+  function automatic void note_frame_errors(logic [15:0] value);
+    frame_change_ns[int'(value)] = $realtime;
+  endfunction
+
+  function automatic void clear_ctrl_changes();
+    ctrl_change_ns.delete();
+    ctrl_change_value.delete();
+  endfunction
+
+  // first change of the core copy of CTRL to value after the instant, or -1
+  function automatic real ctrl_reached_ns(real after_ns, int value);
+    foreach (ctrl_change_ns[i])
+      if (ctrl_change_ns[i] > after_ns && ctrl_change_value[i] == value)
+        return ctrl_change_ns[i];
+    return -1.0;
+  endfunction
+
+  function automatic real lowest(real values[$]);
+    real result = values.size() > 0 ? values[0] : 0.0;
+    foreach (values[i])
+      if (values[i] < result)
+        result = values[i];
+    return result;
+  endfunction
+
+  function automatic real highest(real values[$]);
+    real result = values.size() > 0 ? values[0] : 0.0;
+    foreach (values[i])
+      if (values[i] > result)
+        result = values[i];
+    return result;
+  endfunction
+
+  function automatic void figure(string name, real values_ns[$], string unit, real unit_ns);
+    if (values_ns.size() == 0) begin
+      fail($sformatf("%s: no cases measured", name));
+      return;
+    end
+    $display("FIGURE %s_ns %0.2f %0.2f", name, lowest(values_ns), highest(values_ns));
+    $display("FIGURE %s_%s %0.2f %0.2f", name, unit, lowest(values_ns) / unit_ns, highest(values_ns) / unit_ns);
+  endfunction
+
+  // single reads of one address, an address phase on every fabric edge; call
+  // right after a fabric edge, returns at the negedge after the last edge
+  task automatic poll_register(input logic [11:0] address, input int reads);
+    poll_edge_ns.delete();
+    poll_data.delete();
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= HTRANS_NONSEQ;
+    ahb_haddr <= address;
+    ahb_hwrite <= 1'b0;
+    ahb_hsize <= HSIZE_WORD;
+    ahb_hburst <= 3'd0;
+    ahb_hprot <= 4'b0011;
+    for (int i = 0; i < reads; i++) begin
+      @(posedge fabric_clk);
+      poll_edge_ns.push_back($realtime);
+      if (i == reads - 1) begin
+        #(DRIVE_SKEW_NS);
+        ahb_idle_drive();
+      end
+      @(negedge fabric_clk);
+      poll_data.push_back(ahb_hrdata);
+    end
+  endtask
+
+  // asynchronous reset with both edges off the clock edges; returns at the release
+  task automatic async_reset(input bit fabric_side, input real hold_ns, output real release_ns);
+    wait_off_edge(1000);
+    if (fabric_side) begin
+      fabric_rst_n = 1'b0;
+      ctrl_event(DEFAULT_ROTATIONS);
+    end else begin
+      core_rst_n = 1'b0;
+    end
+    #(hold_ns * 1ns);
+    wait_off_edge(1000);
+    if (fabric_side)
+      fabric_rst_n = 1'b1;
+    else
+      core_rst_n = 1'b1;
+    release_ns = $realtime;
+  endtask
+
+  // status after fabric_rst_n alone
+
+  task automatic run_stale_status();
+    int resets = 4;
+    int reads = 48;
+    void'($value$plusargs("resets=%d", resets));
+
+    ctrl_write(3);
+    repeat (CONFIG_SETTLE_CYCLES) core_tick();
+    push_codeword(random_range(1, 9), mask_of(3));
+    wait_drain(IN_BEATS + 3 * ROTATION_STEPS * STEP_CYCLES + 2000, "first codeword");
+    if (cw_sent != 1)
+      fail($sformatf("%0d codewords sent before the first fabric reset, expected 1", cw_sent));
+    check_counters("before the first fabric reset");
+
+    for (int n = 0; n < resets; n++) begin
+      int length = n == 0 ? 1300 : random_range(1150, 1450);
+      int old_count = cw_sent;
+      int current;
+      int stale_value = 0;
+      int stale_edge = 0;
+      int stale_reads = 0;
+      int fresh_edge = 0;
+      real release_ns;
+      real drained_ns;
+      string text = "";
+
+      if (n > 0) begin
+        ctrl_write(3);
+        repeat (CONFIG_SETTLE_CYCLES) core_tick();
+      end
+
+      // a codeword completes while the fabric side is held in reset
+      ahb_lock();
+      fabric_tick();
+      fork
+        async_reset(1'b1, length * FABRIC_PERIOD_NS, release_ns);
+        begin
+          wait (!fabric_rst_n);
+          push_codeword(random_range(1, 9), mask_of(3));
+          wait_drain(IN_BEATS + 3 * ROTATION_STEPS * STEP_CYCLES + 2000, $sformatf("codeword under fabric reset %0d", n));
+          drained_ns = $realtime;
+        end
+      join
+      current = cw_sent;
+      if (current != old_count + 1)
+        fail($sformatf("fabric reset %0d: %0d codewords sent under the reset, expected 1", n, current - old_count));
+      if (drained_ns > release_ns - 500.0)
+        fail($sformatf("fabric reset %0d: codeword finished only %0.1f ns before the release", n, release_ns - drained_ns));
+
+      // address phases from the fourth fabric edge after the release
+      repeat (3) @(posedge fabric_clk);
+      #(DRIVE_SKEW_NS);
+      poll_register(ADDR_CW_COUNT, reads);
+      fabric_tick();
+      ahb_busy = 0;
+
+      foreach (poll_data[i]) begin
+        int value = int'(poll_data[i]);
+        text = {text, $sformatf(" %0d", value)};
+        if (value == current) begin
+          if (fresh_edge == 0)
+            fresh_edge = 4 + i;
+        end else if (value != 0 || fresh_edge != 0) begin
+          stale_reads++;
+          if (stale_reads == 1) begin
+            stale_value = value;
+            stale_edge = 4 + i;
+          end
+        end
+      end
+      $display("fabric reset %0d, %0d fabric cycles, count %0d: CW_COUNT from fabric edge 4:%s", n, length, current, text);
+      if (stale_reads > 0)
+        fail($sformatf("stale status: CW_COUNT read %0d at fabric edge %0d after fabric reset %0d, expected 0 or %0d (%0d stale reads)",
+                       stale_value, stale_edge, n, current, stale_reads));
+      if (fresh_edge == 0)
+        fail($sformatf("fabric reset %0d: CW_COUNT never read %0d in %0d reads", n, current, reads));
+      else
+        $display("fabric reset %0d: first read of %0d at fabric edge %0d", n, current, fresh_edge);
+    end
+
+    check_counters("after the fabric resets");
+  endtask
+
+  // reset and crossing timing
+
+  // fabric_rst_n alone with CTRL at 3: the core copy returns to the default, and
+  // a codeword whose last beat comes late enough takes 5 rotations
+  task automatic fabric_reset_ctrl_timing();
+    int cases = 48;
+    real default_ns[$];
+    real three_ns[$];
+    real five_ns[$];
+    require_difference(9, 3);
+
+    for (int n = 0; n < cases; n++) begin
+      int length = n == 0 ? 8 : n == 1 ? 28 : random_range(8, 28);
+      int rotations;
+      longint accepted;
+      real release_ns;
+      real beat_ns;
+      real reached_ns;
+
+      ctrl_write(3);
+      repeat (CONFIG_SETTLE_CYCLES) core_tick();
+      push_beats(9, 0, IN_BEATS - 1, 1'b1, mask_of(3) | mask_of(5));
+      wait_input(2 * IN_BEATS, $sformatf("fabric reset case %0d", n));
+      repeat (random_range(0, 40)) core_tick();
+
+      clear_ctrl_changes();
+      ahb_lock();
+      async_reset(1'b1, length * FABRIC_PERIOD_NS, release_ns);
+      ahb_busy = 0;
+      if (core_rotations != 3'd3)
+        fail($sformatf("fabric reset case %0d: core copy of CTRL %0d at the release, expected 3", n, core_rotations));
+
+      // last beat, n core cycles after the release
+      while ($realtime < release_ns + (n - 1) * core_period_ns)
+        core_tick();
+      accepted = beats_accepted;
+      push_beats(9, IN_BEATS - 1, 1, 1'b0);
+      while (beats_accepted == accepted)
+        core_tick();
+      beat_ns = $realtime - DRIVE_SKEW_NS - release_ns;
+
+      wait_drain(IN_BEATS + 5 * ROTATION_STEPS * STEP_CYCLES + 2000, $sformatf("fabric reset case %0d", n));
+      rotations = out_candidates == mask_of(3) ? 3 : out_candidates == mask_of(5) ? 5 : 0;
+      if (rotations == 3)
+        three_ns.push_back(beat_ns);
+      else if (rotations == 5)
+        five_ns.push_back(beat_ns);
+      if (beat_ns >= 14 * FABRIC_PERIOD_NS && rotations != 5)
+        fail($sformatf("fabric reset case %0d: last beat %0.2f ns after the release, %0d rotations, expected 5",
+                       n, beat_ns, rotations));
+
+      reached_ns = ctrl_reached_ns(release_ns, DEFAULT_ROTATIONS);
+      if (reached_ns < 0.0) begin
+        fail($sformatf("fabric reset case %0d: core copy of CTRL never returned to the default", n));
+      end else begin
+        default_ns.push_back(reached_ns - release_ns);
+        if (reached_ns - release_ns > 14 * FABRIC_PERIOD_NS)
+          fail($sformatf("fabric reset case %0d: core copy of CTRL at the default %0.2f ns after the release, bound %0.2f ns",
+                         n, reached_ns - release_ns, 14 * FABRIC_PERIOD_NS));
+      end
+    end
+
+    $display("fabric_rst_n and CTRL: %0d cases, %0d at 3 rotations, %0d at 5", cases, three_ns.size(), five_ns.size());
+    figure("ctrl_default_after_fabric_reset", default_ns, "fabric_cycles", FABRIC_PERIOD_NS);
+    if (three_ns.size() > 0)
+      figure("last_beat_at_3_rotations_after_fabric_reset", three_ns, "fabric_cycles", FABRIC_PERIOD_NS);
+    else
+      $display("no case at 3 rotations after the fabric reset");
+    figure("last_beat_at_5_rotations_after_fabric_reset", five_ns, "fabric_cycles", FABRIC_PERIOD_NS);
+  endtask
+
+  // core_rst_n alone, CTRL written before or during the reset
+  task automatic core_reset_ctrl_timing();
+    int cases = 40;
+    int values[3] = '{3, 4, 6};
+    real taken_ns[$];
+
+    for (int n = 0; n < cases; n++) begin
+      int value = values[n % 3];
+      bit during = n % 2 == 1;
+      int length = n == 0 ? 8 : n == 1 ? 220 : random_range(during ? 30 : 8, 220);
+      real release_ns;
+      real reached_ns;
+      int cycles = 0;
+
+      clear_ctrl_changes();
+      if (during) begin
+        fork
+          async_reset(1'b0, length * core_period_ns, release_ns);
+          begin
+            wait (!core_rst_n);
+            #(real'(random_range(0, int'(length * core_period_ns * 1000.0) - 10000)) * 1ps);
+            ctrl_write(value);
+            if (core_rst_n)
+              fail($sformatf("core reset case %0d: CTRL write ended after the release", n));
+          end
+        join
+      end else begin
+        ctrl_write(value);
+        repeat (random_range(0, 20)) fabric_tick();
+        async_reset(1'b0, length * core_period_ns, release_ns);
+      end
+
+      while (!(core_rotations == 3'(value) && core_rst_n) && cycles < 100) begin
+        fabric_tick();
+        cycles++;
+      end
+      repeat (20) fabric_tick();
+
+      reached_ns = ctrl_reached_ns(release_ns, value);
+      foreach (ctrl_change_ns[i])
+        if (ctrl_change_ns[i] > release_ns && ctrl_change_value[i] != value)
+          fail($sformatf("core reset case %0d: core copy of CTRL took %0d after the release, CTRL is %0d",
+                         n, ctrl_change_value[i], value));
+      if (reached_ns < 0.0) begin
+        fail($sformatf("core reset case %0d: core copy of CTRL never took %0d", n, value));
+      end else begin
+        taken_ns.push_back(reached_ns - release_ns);
+        if (reached_ns - release_ns > 11 * FABRIC_PERIOD_NS)
+          fail($sformatf("core reset case %0d (%0d cycles, write %s): CTRL reached the core %0.2f ns after the release, bound %0.2f ns",
+                         n, length, during ? "during" : "before", reached_ns - release_ns, 11 * FABRIC_PERIOD_NS));
+      end
+    end
+
+    $display("core_rst_n and CTRL: %0d cases", cases);
+    figure("ctrl_after_core_reset", taken_ns, "fabric_cycles", FABRIC_PERIOD_NS);
+  endtask
+
+  // core_rst_n alone after a codeword: the old count must go within the bound
+  task automatic core_reset_status_timing();
+    int cases = 32;
+    real old_ns[$];
+
+    ctrl_write(3);
+    repeat (CONFIG_SETTLE_CYCLES) core_tick();
+    for (int n = 0; n < cases; n++) begin
+      int length = n == 0 ? 8 : n == 1 ? 220 : random_range(8, 220);
+      int reads = int'(length * core_period_ns / FABRIC_PERIOD_NS) + 60;
+      int old_count;
+      bit cleared = 0;
+      real release_ns;
+      real last_old_ns = -1.0;
+
+      push_codeword(random_range(1, 9), mask_of(3));
+      wait_drain(IN_BEATS + 3 * ROTATION_STEPS * STEP_CYCLES + 2000, $sformatf("core reset status case %0d", n));
+      old_count = cw_sent;
+      repeat (COPY_SETTLE_FABRIC) fabric_tick();
+
+      ahb_lock();
+      fabric_tick();
+      fork
+        poll_register(ADDR_CW_COUNT, reads);
+        begin
+          repeat (8) fabric_tick();
+          async_reset(1'b0, length * core_period_ns, release_ns);
+        end
+      join
+      fabric_tick();
+      ahb_busy = 0;
+
+      if (poll_data[0] != 32'(old_count))
+        fail($sformatf("core reset status case %0d: CW_COUNT %0d before the reset, expected %0d", n, poll_data[0], old_count));
+      foreach (poll_data[i]) begin
+        if (poll_data[i] == 32'(old_count) && !cleared) begin
+          if (poll_edge_ns[i] > release_ns)
+            last_old_ns = poll_edge_ns[i];
+        end else if (poll_data[i] == 32'd0) begin
+          cleared = 1;
+        end else begin
+          fail($sformatf("core reset status case %0d: CW_COUNT read %0d %0.2f ns after the release, expected 0",
+                         n, poll_data[i], poll_edge_ns[i] - release_ns));
+          break;
+        end
+      end
+      if (!cleared)
+        fail($sformatf("core reset status case %0d: CW_COUNT still %0d after %0d reads", n, old_count, reads));
+      if (last_old_ns >= 0.0) begin
+        old_ns.push_back(last_old_ns - release_ns);
+        if (last_old_ns - release_ns > 36 * core_period_ns)
+          fail($sformatf("core reset status case %0d (%0d cycles): CW_COUNT read %0d %0.2f ns after the release, bound %0.2f ns",
+                         n, length, old_count, last_old_ns - release_ns, 36 * core_period_ns));
+      end
+    end
+
+    $display("core_rst_n and status: %0d cases", cases);
+    figure("old_count_after_core_reset", old_ns, "core_cycles", core_period_ns);
+  endtask
+
+  // fabric_rst_n alone: defaults until the first fresh snapshot
+  task automatic fabric_reset_status_timing();
+    int cases = 40;
+    int reads = 40;
+    int count;
+    real default_ns[$];
+    real fresh_ns[$];
+
+    push_codeword(random_range(1, 9), mask_of(3));
+    wait_drain(IN_BEATS + 3 * ROTATION_STEPS * STEP_CYCLES + 2000, "fabric reset status");
+    check_counters("before the fabric reset sweep");
+    count = cw_sent;
+
+    for (int n = 0; n < cases; n++) begin
+      int length = n == 0 ? 8 : random_range(8, 28);
+      int fresh = -1;
+      real release_ns;
+
+      ahb_lock();
+      repeat (random_range(1, 6)) fabric_tick();
+      async_reset(1'b1, length * FABRIC_PERIOD_NS, release_ns);
+
+      // first address phase at the third edge, the first one out of reset
+      repeat (2) @(posedge fabric_clk);
+      #(DRIVE_SKEW_NS);
+      poll_register(ADDR_CW_COUNT, reads);
+      fabric_tick();
+      ahb_busy = 0;
+
+      foreach (poll_data[i]) begin
+        if (fresh < 0 && poll_data[i] == 32'(count)) begin
+          fresh = i;
+        end else if (fresh < 0 ? poll_data[i] != 32'd0 : poll_data[i] != 32'(count)) begin
+          fail($sformatf("fabric reset status case %0d: CW_COUNT read %0d %0.2f ns after the release, expected %s",
+                         n, poll_data[i], poll_edge_ns[i] - release_ns, fresh < 0 ? "0 or the count" : "the count"));
+          break;
+        end
+      end
+      if (fresh < 0) begin
+        fail($sformatf("fabric reset status case %0d: CW_COUNT not %0d within %0d reads", n, count, reads));
+      end else begin
+        fresh_ns.push_back(poll_edge_ns[fresh] - release_ns);
+        if (fresh > 0)
+          default_ns.push_back(poll_edge_ns[fresh - 1] - release_ns);
+      end
+    end
+
+    $display("fabric_rst_n and status: %0d cases", cases);
+    figure("last_default_read_after_fabric_reset", default_ns, "fabric_cycles", FABRIC_PERIOD_NS);
+    figure("first_fresh_read_after_fabric_reset", fresh_ns, "fabric_cycles", FABRIC_PERIOD_NS);
+  endtask
+
+  // no reset: a CTRL write to the core, and the age of a status snapshot
+  task automatic crossing_timing();
+    int writes = 400;
+    int errors_made = 300;
+    int reads = int'(errors_made * 110 * core_period_ns / FABRIC_PERIOD_NS) + 100;
+    int value = DEFAULT_ROTATIONS;
+    int previous;
+    int skipped = 0;
+    int over = 0;
+    real write_ns[$];
+    real age_ns[$];
+    real stale_ns[$];
+
+    for (int n = 0; n < writes; n++) begin
+      logic [31:0] data;
+      int next_value;
+      int cycles = 0;
+      real written_ns;
+      real reached_ns;
+
+      do
+        next_value = random_range(3, 6);
+      while (next_value == value);
+      value = next_value;
+
+      clear_ctrl_changes();
+      ahb_lock();
+      repeat (random_range(1, 12)) fabric_tick();
+      ahb_transfer(ADDR_CTRL, 1'b1, 32'(value), HSIZE_WORD, data);
+      written_ns = $realtime - DRIVE_SKEW_NS;
+      ahb_busy = 0;
+      while (core_rotations != 3'(value) && cycles < 100) begin
+        core_tick();
+        cycles++;
+      end
+      repeat (random_range(0, 2)) core_tick();
+
+      reached_ns = ctrl_reached_ns(written_ns, value);
+      if (reached_ns < 0.0) begin
+        fail($sformatf("CTRL write %0d: %0d never reached the core", n, value));
+      end else begin
+        write_ns.push_back(reached_ns - written_ns);
+        if (reached_ns - written_ns > 8 * FABRIC_PERIOD_NS)
+          over++;
+      end
+    end
+    if (over > 0)
+      fail($sformatf("%0d of %0d CTRL writes reached the core later than %0.2f ns after the data phase, the latest after %0.2f ns",
+                     over, writes, 8 * FABRIC_PERIOD_NS, highest(write_ns)));
+
+    // stray beats step FRAME_ERRORS at random core cycles, so that the changes
+    // fall at every phase of the fabric clock
+    frame_change_ns.delete();
+    ahb_lock();
+    fabric_tick();
+    fork
+      poll_register(ADDR_FRAME_ERRORS, reads);
+      for (int n = 0; n < errors_made; n++) begin
+        repeat (random_range(40, 110)) core_tick();
+        push_beats(random_range(0, 11), random_range(0, IN_BEATS - 1), 1, 1'b0);
+      end
+    join
+    fabric_tick();
+    ahb_busy = 0;
+
+    over = 0;
+    previous = int'(poll_data[0]);
+    foreach (poll_data[i]) begin
+      int shown = int'(poll_data[i]);
+      if (!frame_change_ns.exists(shown) && shown != 0) begin
+        fail($sformatf("FRAME_ERRORS read %0d with no such count in the core", shown));
+        break;
+      end
+
+      // how long the core had moved past the value that this read returned
+      if (frame_change_ns.exists(shown + 1) && frame_change_ns[shown + 1] < poll_edge_ns[i]) begin
+        stale_ns.push_back(poll_edge_ns[i] - frame_change_ns[shown + 1]);
+        if (poll_edge_ns[i] - frame_change_ns[shown + 1] > 24 * core_period_ns)
+          over++;
+      end
+
+      if (shown != previous) begin
+        if (shown < previous) begin
+          fail($sformatf("FRAME_ERRORS read %0d after %0d", shown, previous));
+          break;
+        end
+        skipped += shown - previous - 1;
+        age_ns.push_back(poll_edge_ns[i] - frame_change_ns[shown]);
+      end
+      previous = shown;
+    end
+    if (previous != frame_errors_expected)
+      fail($sformatf("FRAME_ERRORS read %0d at the end of the poll, expected %0d", previous, frame_errors_expected));
+    if (over > 0)
+      fail($sformatf("%0d of %0d reads returned a count that the core had passed more than %0.2f ns before, the oldest by %0.2f ns",
+                     over, stale_ns.size(), 24 * core_period_ns, highest(stale_ns)));
+
+    $display("crossings without reset: %0d CTRL writes, %0d status changes read, %0d not seen", writes, age_ns.size(), skipped);
+    figure("ctrl_write_to_core", write_ns, "fabric_cycles", FABRIC_PERIOD_NS);
+    figure("status_change_to_first_read", age_ns, "core_cycles", core_period_ns);
+    figure("status_read_staleness", stale_ns, "core_cycles", core_period_ns);
+  endtask
+
+  task automatic run_reset_timing();
+    fabric_reset_ctrl_timing();
+    core_reset_ctrl_timing();
+    core_reset_status_timing();
+    fabric_reset_status_timing();
+    crossing_timing();
+    check_counters("after the timing sweeps");
+  endtask
+
   // main
 
   initial begin
@@ -1772,6 +2311,7 @@ module ldpc_slice_tb;
       "both_resets": watchdog_ns = 120_000;
       "reset_sweep": watchdog_ns = 160_000;
       "random": watchdog_ns = 150_000;
+      "reset_timing": watchdog_ns = 500_000;
       default: watchdog_ns = 80_000;
     endcase
 
@@ -1805,6 +2345,8 @@ module ldpc_slice_tb;
       "registers": run_registers();
       "reset_sweep": run_reset_sweep();
       "random": run_random();
+      "stale_status": run_stale_status();
+      "reset_timing": run_reset_timing();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
