@@ -260,12 +260,13 @@ run while its reset is held.
      - 8 ``core_clk`` cycles
      - Codewords in flight, the LLR ring and the status counters are
        dropped. The register block keeps its contents, and the core takes
-       them again within 9 fabric cycles.
+       them again within 11 fabric cycles after ``core_rst_n`` rises.
    * - ``fabric_rst_n``
      - 8 ``fabric_clk`` cycles
      - The registers return to their defaults. The codeword in flight keeps
-       its snapshot, and one whose step 0 comes 9 fabric cycles after the
-       reset ends takes the defaults.
+       its snapshot. The defaults reach the core within 14 fabric cycles
+       after ``fabric_rst_n`` rises, so a codeword whose last beat is taken
+       later takes 5 rotations.
 
 The minimum covers the synchronizer (two cycles), the synchronous reset of
 every flip-flop at the following edge (one cycle) and a margin. The resets may be asserted alone or together, in any order.

@@ -111,9 +111,11 @@ Offset   Name            Type  Reset       Description
 0x020    FRAME_ERRORS    RO    0           llr_start framing errors
 =======  ==============  ====  ==========  =====================================================
 
-The counters are 16 bits, saturating, and are cleared by the core reset. They
-are copies taken through the status handshake and trail the core by at most
-24 core cycles. The bits above each counter read as 0. The block decodes address bits 11 to 2, so a read at a
+The counters are 16 bits and saturate. The core reset clears them in the core.
+The registers hold copies taken through the status handshake, which trail the
+core by at most 24 core cycles. While core_rst_n is held, and for up to 36
+core cycles after it rises, the counters read their values from before the
+reset. The bits above each counter read as 0. The block decodes address bits 11 to 2, so a read at a
 non-aligned address returns the word that contains it.
 
 Ordering of colliding requests
@@ -148,14 +150,17 @@ Event                          Outcome
 core_rst_n alone, mid-traffic  codewords being loaded, decoded or sent are dropped;
                                llr_ready and dout_valid are low from the second core_clk
                                edge after assertion until the second edge after release;
-                               the register contents are kept and reach the core again
-                               within 9 fabric cycles; status_seq restarts at 0
-fabric_rst_n alone             registers return to their defaults; an AHB transfer in
+                               the register contents are kept, and the core takes them
+                               again within 11 fabric cycles after core_rst_n rises;
+                               status_seq restarts at 0
+fabric_rst_n alone             registers return to their defaults; the counters read 0
+                               until the first status snapshot, which arrives 11 to 13
+                               fabric cycles after fabric_rst_n rises; an AHB transfer in
                                progress is dropped; the codeword being decoded keeps its
                                snapshot; while fabric_rst_n is held low the core keeps the
                                last rotation count it received, and the defaults reach the
-                               core within 9 fabric cycles after the reset ends, so a
-                               codeword whose step 0 comes later takes 5 rotations
+                               core within 14 fabric cycles after fabric_rst_n rises, so a
+                               codeword whose last beat is taken later takes 5 rotations
 both resets                    as each alone
 first access after a reset     an llr beat, a dout handshake or an AHB transfer in the first
                                cycle after the synchronized reset ends is taken normally

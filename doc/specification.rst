@@ -301,11 +301,13 @@ Reset          Minimum length           Effect of this reset alone
 core_rst_n     8 core_clk cycles        codewords in flight, the LLR ring contents, the
                                         output and the status counters are dropped; the
                                         register block keeps its contents and the core
-                                        takes them again within one handshake
+                                        takes them again within 11 fabric cycles after
+                                        core_rst_n rises
 fabric_rst_n   8 fabric_clk cycles      registers return to their defaults; the codeword in
-                                        flight finishes with its snapshot, and a codeword
-                                        whose step 0 comes after the defaults have crossed
-                                        (9 fabric cycles after the reset ends) takes them
+                                        flight finishes with its snapshot; the defaults
+                                        reach the core within 14 fabric cycles after
+                                        fabric_rst_n rises, so a codeword whose last beat
+                                        is taken later takes 5 rotations
 =============  =======================  ====================================================
 
 The minimum length covers the synchronizer (two cycles), the synchronous
