@@ -5,7 +5,9 @@ The top-level testbench ``tb/ldpc_slice_tb.sv`` drives ``ldpc_slice`` only
 through its ports and checks every output bit against the reference model's
 test codewords in ``tests/cases/``. It is written from :doc:`interface` and
 :doc:`specification`. The design is instantiated once as ``dut`` with its
-default parameters, and the bench reads no internal signal.
+default parameters, and the bench reads no internal signal. The one
+exception is the ``reset_timing`` run of ``make reset-timing`` (Reset and
+crossing times below), which is not one of the sign-off runs.
 
 Testbench
 ---------
@@ -177,13 +179,23 @@ fails the run.
        of valid, ignored and non-word values at random times. Rotation
        counts are taken from the write history.
      - Snapshot and two-write rules under load, framing, counters
+   * - ``test=stale_status,seed=11``
+     - One codeword, then four fabric resets of 1,150 to 1,450 fabric
+       cycles, each with a codeword that completes under it. From the
+       fourth fabric edge after each release, ``CW_COUNT`` is read in
+       single transfers on 48 fabric edges in a row. Any value other than
+       0 or the current count, a 0 after the current count, or no read of
+       the current count fails the run.
+     - Fabric reset row, status copies after the reset
 
 The interval leaves out the last codeword of the workload. That codeword is
 sent while the decoder idles and the packer has every bank, so it arrives
 sooner than in steady state.
 
 ``make test`` builds the bench with Verilator (``--binary --timing``) and
-runs every entry from the project root with ``+period_ns=0.95``. A run
+runs every entry from the project root with ``+period_ns=0.95``. Sign-off's
+bench check runs the twelve entries that ``design.json`` lists, its limit;
+``stale_status`` runs in ``make test`` only. A run
 passes when its last line is ``BENCH PASS`` and no line says ``BENCH FAIL``.
 Logs are written to ``build/tb/logs/``.
 
@@ -287,6 +299,10 @@ together in repeated measurements, against a limit of 40 s.
      - pass
      - 0.85
      -
+   * - ``test=stale_status,seed=11``
+     - pass
+     - 0.34
+     - CW_COUNT read 0 on fabric edges 4 to 12 after the first release, then 2
 
 Each steady-state codeword takes 60 steps of 30 cycles and 62 freeze
 cycles. The last spacing in the workload is 1,393 cycles, for the reason
@@ -312,10 +328,78 @@ This testbench does not check the following:
   takes it. Where the rotation count is left open, each codeword is checked
   against its own set of allowed values.
 - Processor counts other than the default of 2.
-- The rotation count of a codeword whose step 0 is issued while
-  ``fabric_rst_n`` alone is still held. The RTL keeps the last value that the
-  core received until the first handshake after the release, while the fabric
-  reset row of :doc:`interface` gives the default.
+- The rotation count of a codeword whose last beat is taken while
+  ``fabric_rst_n`` alone is held or less than 14 fabric cycles after it
+  rises. ``reset_timing`` records it but does not check it.
+
+Reset and crossing times
+------------------------
+
+The reset table of :doc:`interface` and the crossing paragraph of
+:doc:`specification` give times that no output port shows. ``make
+reset-timing`` builds the bench with ``tb/ldpc_crossing_probe.sv``, which is
+bound into ``ldpc_slice`` and passes each change of the core copy of
+``CTRL`` and of the core framing error count to the bench, and runs
+``+test=reset_timing +seed=12``. The run sweeps reset lengths and the phase
+of each edge against both clocks, fails where a bound below is exceeded,
+and prints the range of each time as ``FIGURE`` lines. Built without the
+probe, the run measures nothing and fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 12 16 28
+
+   * - Time
+     - Cases
+     - Bound
+     - Measured
+   * - Core copy of ``CTRL`` at the default after ``fabric_rst_n`` alone
+       rises (``CTRL`` = 3, reset of 8 to 28 fabric cycles)
+     - 48
+     - 14 fabric cycles
+     - 11.84 to 13.05 fabric cycles
+   * - Last beat of a codeword that took 3 rotations, after ``fabric_rst_n``
+       rises; a last beat at 14 fabric cycles or later must give 5
+     - 48
+     - 14 fabric cycles
+     - up to 5.92 fabric cycles
+   * - Core copy of ``CTRL`` at the written value after ``core_rst_n`` alone
+       rises (write before or during a reset of 8 to 220 core cycles)
+     - 40
+     - 11 fabric cycles
+     - 7.73 to 9.49 fabric cycles
+   * - Last read of a count from before ``core_rst_n``, after it rises
+     - 32
+     - 36 core cycles
+     - 24.83 to 27.55 core cycles
+   * - First read of the current count after ``fabric_rst_n`` alone rises
+       (every earlier read returns 0)
+     - 40
+     - none
+     - 11.25 to 12.76 fabric cycles
+   * - ``CTRL`` write, from its data phase to the core copy
+     - 400
+     - 8 fabric cycles
+     - 1.81 to 7.81 fabric cycles
+   * - Age of the count that a read returns: time since the core passed it
+     - 300 changes
+     - 24 core cycles
+     - up to 23.86 core cycles
+
+The age of a status read is measured on ``FRAME_ERRORS``, which stray beats
+step at random core cycles. From a change in the core to the first read
+that shows it took up to 26.49 core cycles, one read cycle more, because a
+read on the fabric edge that updates the copy still returns the old value.
+The clocks keep their nominal periods, whose ratio is 50 to 19, so each
+figure is the largest of the phases that the run drew, not a proven bound.
+
+``make reset-timing-test`` builds the same bench with a configuration
+sender that settles for 12 fabric cycles in place of 8 and expects the run
+to fail at the 14-cycle bound. ``make stale-status-test`` builds the bench
+with a status receiver that captures a request already up when it leaves
+reset (``capture = req_synced & ~ack``) and expects ``stale_status`` to
+fail. It read ``0 0 1 1 1 1 1 1 1 2`` from the fourth edge after the first
+release, where the RTL reads nine 0s and then 2.
 
 Register copies
 ---------------

@@ -19,6 +19,10 @@ step() {
 }
 
 step model make model
+step test make test
+step stale-status-test make stale-status-test
+step reset-timing make reset-timing
+step reset-timing-test make reset-timing-test
 step signoff-function signoff run signoff/ldpc_slice.toml --only lock,design,bench,coverage,mutants -j 8
 step flow make ci-flow
 step flow-tools make flow-tools-test

@@ -111,9 +111,10 @@ on it.
 | Command | What it does |
 |---|---|
 | `make model` | code and schedule checks of the reference model |
-| `make test` | builds the testbench with Verilator and runs its twelve runs |
+| `make test` | builds the testbench with Verilator and runs its thirteen runs: the twelve of sign-off's bench check and `stale_status` |
+| `make reset-timing` | the reset and crossing times of doc/verification.rst, with the core copies brought out by `tb/ldpc_crossing_probe.sv`; `make reset-timing-test` shows it failing on a longer configuration settle time, and `make stale-status-test` shows `stale_status` failing on a receiver that captures a request already up at its reset |
 | `make ci-flow` | synthesis, floorplan and global placement, with the flow's constraint, macro and supply checks |
-| `make ci` | the continuous-integration run: the three above, the tests of the change order's SPEF merge and of the source times (`make flow-tools-test`), the rail check and its test, `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --early` on the placed database, the floorplan and scan check and its test, and the shift-mode SDC check and its test |
+| `make ci` | the continuous-integration run: `make model`, `make test`, `make reset-timing` with its test, `make stale-status-test`, `make ci-flow`, the tests of the change order's SPEF merge and of the source times (`make flow-tools-test`), the rail check and its test, `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --early` on the placed database, the floorplan and scan check and its test, and the shift-mode SDC check and its test |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow through detailed placement, the project's clock tree stage, global route, detailed route and the final database and GDS; `make route` stops unless memory and swap together reach 56 GB |
 | `make eco` | change order on the detailed route, in the flow variant `FLOW_VARIANT_eco`: repair on the extracted route with a clock buffer of their own for port registers clocked late, then a second round with the changed nets' global route estimates merged into the extracted parasitics (`eco-repair`), the nets of the test_mode fanout cone rebuilt as buffer trees by length (`eco-fanout`), detailed route of the nets that it touched (`eco-route`), fill, final report and GDS (`eco-finish`); each step runs again only when the content of its inputs or its command changes (runs/17 to runs/19) |
 | `make final-timing` | setup and hold of the final database with its extracted parasitics read for each corner, grouped by endpoint pin and start |
