@@ -105,6 +105,10 @@ Record                      Stage reached           WNS (ps)  TNS (ps)   Hold (p
                             of 2878936, 8b828da)
 25_rebuild_to_global_route  global route            +2.1      0.0        +5.0        0                -       +579 and +6
                             (rebuild)                                                                         buffers, 99 hold
+26_stale_status_shift_sdc   clock tree (rebuild     -34.5     -          +4.8        -                -       1,423 hold buffers
+                            of 54160f0)
+26_stale_status_shift_sdc   global route            +0.8      -          +5.0        0                -       +317 and +41
+                            (rebuild)                                                                         buffers, 159 hold
 ==========================  ======================  ========  =========  ==========  ===============  ======  ===================
 
 (1) Not meaningful: the port budgets were not re-read after the stock clock tree step.
@@ -120,15 +124,15 @@ own markers, except for the sign-off rows of runs 17 and 21, which give sign-off
 Stage times
 -----------
 
-Wall times of the stages of the last clean rebuild (runs/25), from each stage's log, with the
+Wall times of the stages of the last clean rebuild (runs/26), from each stage's log, with the
 thread count that make passed to the flow.
 
 ==============  ===========  =======
 Stage           Wall time    Threads
 ==============  ===========  =======
-synthesis       5 min 16 s   1
-floorplan       1 min 54 s   8
-placement       23 min 10 s  8
-tree stage      16 min 56 s  8
-global route    1 h 07 min   8
+synthesis       3 min 54 s   1
+floorplan       56 s         12
+placement       13 min 50 s  12
+tree stage      21 min 10 s  12
+global route    40 min 47 s  12
 ==============  ===========  =======

@@ -19,16 +19,16 @@ density, memories with their pin faces, keep-out and clock tree
 (`make layout-picture`).
 
 Since that run the RTL makes the enable and Q buffer pointer copies itself
-and writes `pk_word[5]` as a constant (runs/22), and the tree stage builds a
-planned register tree of 8 levels and 920 buffers in place of the tree
-builder's 16 levels and 14,470 buffers, with the register arrivals spread
-over 88.2 ps at SS in place of 190.2 ps on a trial (runs/24). A clean
-rebuild from synthesis with both (commit 8b828da) has reached the global
-route with no overflow, setup +2.1 ps at SS and hold +5.0 ps after repair
-at both corners, 1,857 hold buffers in place of 6,020, and the core_clk port
-registers within 26.7 ps of the clock mean (runs/25). Its detailed route,
-change order and sign-off are still to run, so its figures are not in the
-table below.
+and writes `pk_word[5]` as a constant (runs/22), the tree stage builds a
+planned register tree of 8 levels and 929 buffers in place of the tree
+builder's 16 levels and 14,470 buffers (runs/24), and the handshake
+receivers no longer capture a request that was raised before their own
+reset (runs/26). A clean rebuild of commit 54160f0 reached the global route
+with no overflow, setup +0.8 ps at SS and hold +5.0 ps after repair at both
+corners, 1,582 hold buffers in place of 6,020, and the core_clk port
+registers within 27.5 ps of the clock mean at SS (runs/26). Its detailed
+route, change order and sign-off have not finished, so its figures are not
+in the table below.
 
 ## Targets and results
 
@@ -70,7 +70,16 @@ Every open check is listed with its figure and cause in `signoff/pending`.
   straps (`doc/images/congestion.png`, `make congestion-map`).
 - Slack, clocks, electrical and IR of `base_eco` trace to the tree builder's
   register tree (runs/20, runs/21), which the planned tree replaces. They
-  are to be judged on the rebuild.
+  are to be judged on the rebuild. The pending rows name the items that
+  failed on `base_eco` (setup at SS and TT, port skew in the func mode,
+  slew), so a miss of any other item fails sign-off.
+- The shift SDC now times every register behind a clock gate (runs/26);
+  shift-mode setup and hold on a routed layout have not been measured since.
+- A full rebuild to sign-off takes longer than one working session on this
+  machine (about 1 h 20 min to global route, 3 h or more of detailed
+  route, the change order, and 3 to 4 h of sign-off), and a rebuild is lost
+  when the machine is replaced, so the rebuild of 54160f0 has not reached
+  sign-off.
 - The Liberty views in `views/` are those of `base_eco`; they are rebuilt
   from the signed-off layout with `make views-update`. They carry the late
   clock-to-output only (doc/integration.rst).
@@ -81,11 +90,11 @@ Every open check is listed with its figure and cause in `signoff/pending`.
 `make signoff` builds the block from a clean checkout: synthesis,
 floorplan, placement, the planned clock tree, global route with timing
 repair at both corners, detailed route, the change order, fill and GDS, the
-hand-off views, then `make signoff-checks`. On this machine (15 cores, eight
-threads for the flow) synthesis to placement took 32 minutes in the
-current rebuild; the detailed route of `base_eco` took about 3 hours for
-two iterations on twelve threads, and sign-off 3 to 4 hours, so the run
-spans sessions. make resumes at the last stage written, and a stage runs
+hand-off views, then `make signoff-checks`. On this machine (15 cores)
+synthesis to global route took 1 h 20 min on twelve threads in the current
+rebuild (runs/26), the detailed route of `base_eco` about 3 hours for two
+iterations on twelve threads, and sign-off 3 to 4 hours, so the run spans
+more than one working day. make resumes at the last stage written, and a stage runs
 again only when the content of its inputs changes. The detailed router
 keeps each batch of workers until the batch ends, about 45 GB at this size,
 so on the 47 GB machine it needs a swap file, set up as root with
