@@ -722,6 +722,9 @@ an ICG stops the clock edge there, so this is where registers behind a clock
 gate would drop out of shift timing. ``make shift-sdc-check-test`` adds
 ``set_case_analysis 1`` on ``test_mode`` to a copy of the SDC and passes only
 when the check then fails. Both run in CI on the global placement.
+``make shift-timing`` reports shift-mode setup and hold at SS and FF on the
+global route database. It judges nothing, and sign-off's slack check times
+the shift mode on the final layout.
 
 Flow tools
 ^^^^^^^^^^

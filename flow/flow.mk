@@ -23,7 +23,7 @@ ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(strip $(1)) RUN_LOG_NAME_STEM=$(st
 
 .PHONY: synth floorplan place cts grt route final ci-flow early check-floorplan check-floorplan-test ir flow-clean layout-picture \
 	layout-picture-test congestion-map congestion-map-test \
-	rail-check rail-check-test shift-sdc-check shift-sdc-check-test \
+	rail-check rail-check-test shift-sdc-check shift-sdc-check-test shift-timing \
 	tile-density final-timing flow-tools-test
 
 # A stage is rebuilt when the content of its inputs changes: each source file gets back the time
@@ -88,6 +88,11 @@ SHIFT_ODB ?= $(PLACED_ODB)
 SHIFT_BAD_SDC := $(FLOW_WORK)/shift_test_mode_held.sdc
 shift-sdc-check:
 	CHECK_ODB=$(SHIFT_ODB) CHECK_SDC=$(CURDIR)/flow/ldpc_slice.shift.sdc $(call ORFS_RUN, flow/scripts/shift_clocked.tcl, shift_clocked)
+
+# setup and hold of the shift mode at SS and FF, with global route parasitics
+SHIFT_TIMING_ODB ?= $(FLOW_RESULTS)/5_1_grt.odb
+shift-timing:
+	CHECK_ODB=$(SHIFT_TIMING_ODB) CHECK_SDC=$(CURDIR)/flow/ldpc_slice.shift.sdc $(call ORFS_RUN, flow/scripts/shift_timing.tcl, shift_timing)
 
 # The check must fail on the shift SDC with test_mode held at 1.
 shift-sdc-check-test:

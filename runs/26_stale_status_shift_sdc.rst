@@ -99,10 +99,34 @@ offset and 60 ps of clock slew at TT. The port register furthest from the clock 
 ``u_xbar/u_pending/line_area[1]_reg/CLK``. The tree has 8 levels, 929 buffers and 4,622 clock
 gates. Of the 1,582 hold buffers, 1,377 lie on the scan chains and 201 on functional paths.
 
+Shift-mode timing at the global route
+-------------------------------------
+
+``make shift-timing`` (``flow/scripts/shift_timing.tcl``) read this build's ``5_1_grt.odb`` with
+global route parasitics, both corners loaded, and the shift SDC with the port budgets referred
+to the propagated tree. ``check_setup -verbose -unconstrained_endpoints`` printed nothing.
+
+=============================  ===========  ===========  =============================================
+Group                          SS           FF           Worst endpoint
+=============================  ===========  ===========  =============================================
+setup, core_clk                +5,891.3 ps  +6,176.5 ps  SE of the Q buffer gates of ``u_proc_1``, from
+                                                         ``test_mode``
+setup, fabric_clk              +6,737.3 ps  +6,935.0 ps  ``u_reg_block/ahb_hrdata[1]_reg/D``
+setup, crossing bound 950 ps   +680.8 ps    +811.0 ps    ``u_reg_block/status_fabric[16]_reg/D``
+hold, core_clk                 +20.1 ps     +5.0 ps      SI of chain flops
+hold, fabric_clk               +37.4 ps     +12.7 ps     ``u_reg_block/status_fabric[88]_reg/SI``
+=============================  ===========  ===========  =============================================
+
+With the old SDC the gated flops, 25,749 of the 28,520 ``core_clk`` registers, had no hold
+check in shift. A first try of the script that propagated the clocks only after reading the SDC
+left the port budgets without their reference pins and read -337.7 ps of hold from
+``scan_in[2]``; that was the script's fault, not the design's.
+
 Not run
 -------
 
 The detailed route had not ended when this record was written, so the change order, the final
 layout, the views and sign-off of this build did not run. The narrowed pending rows, the new
 shift SDC and the receiver change have therefore not been judged by a sign-off run on a routed
-layout. Shift-mode setup and hold were not measured beyond ``check_setup`` on the placement.
+layout. Shift-mode setup and hold were measured at the global route only, not on extracted
+parasitics.

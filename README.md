@@ -73,8 +73,9 @@ Every open check is listed with its figure and cause in `signoff/pending`.
   are to be judged on the rebuild. The pending rows name the items that
   failed on `base_eco` (setup at SS and TT, port skew in the func mode,
   slew), so a miss of any other item fails sign-off.
-- The shift SDC now times every register behind a clock gate (runs/26);
-  shift-mode setup and hold on a routed layout have not been measured since.
+- The shift SDC now times every register behind a clock gate. On the
+  rebuild's global route the shift mode meets setup and hold at SS and FF
+  (hold +5.0 ps at FF, runs/26); it has not been timed on a routed layout.
 - A full rebuild to sign-off takes longer than one working session on this
   machine (about 1 h 20 min to global route, 3 h or more of detailed
   route, the change order, and 3 to 4 h of sign-off), and a rebuild is lost
@@ -133,6 +134,7 @@ on it.
 | `make congestion-map` | draws `doc/images/congestion.png` from the variant's detailed route markers and the global route congestion reports of the variant it was routed from, and prints the markers by region, type and layer; `make congestion-map-test` shows it failing on an unreadable report line and a missing report |
 | `make rail-check` | fails where a row's supply rail has no via to the straps over more than 6 um, on the floorplan; `make rail-check-test` shows it failing on a rail whose vias were taken off |
 | `make shift-sdc-check` | fails where a scan flop has an untimed input in the shift mode, on the placement; `make shift-sdc-check-test` shows it failing on the shift SDC with `test_mode` held at 1 |
+| `make shift-timing` | setup and hold of the shift mode at SS and FF on the global route database (`SHIFT_TIMING_ODB`), with `check_setup` |
 | `make power-sources` | writes `signoff/ldpc_slice.power.toml`, the bump feed points for sign-off's drop analysis, from the floorplan |
 | `make scan-sim`, `make xcheck` | scan shift of the placed netlist in Verilator and the four-state reset run of the synthesized netlist in Icarus (see doc/verification.rst) |
 | `make signoff` | rebuilds the flow to the detailed route, runs `make eco`, then `make views` and `make signoff-checks` on the change order's variant |
