@@ -71,7 +71,8 @@ placement              13 min 50 s  12
 tree stage             21 min 10 s  12       1,423 hold buffers; setup -34.5 ps, hold +4.8 ps
 global route           40 min 47 s  12       0 overflow after 17 extra iterations, 3,060,893 um;
                                              setup +0.8 ps, hold +5.0 ps
-detailed route         not ended    12       43.0 GB at 12 min 30 s into iteration 0
+detailed route         not ended    12       87 markers after iteration 38, 3 h 57 min in;
+                                             peak 47.8 GB
 =====================  ===========  =======  =====================================================
 
 Setup is at SS and hold the worse of SS and FF. The global route took 27 min 18 s of the stage.
@@ -121,6 +122,26 @@ With the old SDC the gated flops, 25,749 of the 28,520 ``core_clk`` registers, h
 check in shift. A first try of the script that propagated the clocks only after reading the SDC
 left the port budgets without their reference pins and read -337.7 ps of hold from
 ``scan_in[2]``; that was the script's fault, not the design's.
+
+Detailed route
+--------------
+
+The router's marker count after each iteration, from its log:
+
+==========  ======================================================================  =========
+Iterations  Markers                                                                 Wall time
+==========  ======================================================================  =========
+0 to 3      60,560, 9,603, 6,824, 470                                               2 h 41 min
+4 to 16     252, 221, 196, 189, 182, 170, 164, 156, 150, 144, 141, 138, 135         about 2 min each
+17 to 38    271, 200, 168, 147, 132, 123, 110, 90, 162, 126, 108, 105, 105, 96,      about 2 min each
+            96, 72, 128, 99, 94, 87, 87, 87
+==========  ======================================================================  =========
+
+Iterations 0 and 1 took 43 and 62 minutes. ``base_eco``, routed before the flow ran the router
+to its last iteration, stopped after iteration 1 with 9,486 markers (runs/20). Here iteration 3
+took the count below 500, and from iteration 4 on each iteration took about two minutes. The
+count rose again at iterations 17, 25 and 33, and stood at 87 for the last three iterations
+when this record was written.
 
 Not run
 -------

@@ -27,8 +27,9 @@ reset (runs/26). A clean rebuild of commit 54160f0 reached the global route
 with no overflow, setup +0.8 ps at SS and hold +5.0 ps after repair at both
 corners, 1,582 hold buffers in place of 6,020, and the core_clk port
 registers within 27.5 ps of the clock mean at SS (runs/26). Its detailed
-route, change order and sign-off have not finished, so its figures are not
-in the table below.
+route fell from 60,560 router markers to 87 in 39 iterations and had not
+ended when runs/26 was written; its change order and sign-off have not run,
+so its figures are not in the table below.
 
 ## Targets and results
 
@@ -65,9 +66,10 @@ with `runs/table.rst` as the index.
 Every open check is listed with its figure and cause in `signoff/pending`.
 
 - Routing, DRC and LVS: the route of `base_eco` stopped after two router
-  iterations (9,486 markers). The flow now routes to the router's last
-  iteration; the markers spread over the cell area and along the M5 supply
-  straps (`doc/images/congestion.png`, `make congestion-map`).
+  iterations (9,486 markers), spread over the cell area and along the M5
+  supply straps (`doc/images/congestion.png`, `make congestion-map`). The
+  flow now routes to the router's last iteration; on the rebuild of
+  54160f0 the count reached 87 after 39 iterations (runs/26).
 - Slack, clocks, electrical and IR of `base_eco` trace to the tree builder's
   register tree (runs/20, runs/21), which the planned tree replaces. They
   are to be judged on the rebuild. The pending rows name the items that
