@@ -629,10 +629,9 @@ The netlist simulations do not check the following:
 Sign-off
 --------
 
-``make signoff`` rebuilds the flow to the detailed route, runs the change
-order (``make eco``), writes the hand-off views (``make views``) and then runs
-``make signoff-checks`` on the change order's flow variant, whose steps are
-listed below. Every step runs even
+``make signoff`` rebuilds the flow to the final layout (``make final``),
+writes the hand-off views (``make views``) and then runs
+``make signoff-checks`` on that flow variant, whose steps are listed below. Every step runs even
 when an earlier one failed, and the target fails at the end when any step
 failed. A failed rebuild stops the target before the steps, because they would
 judge an older layout. ``make signoff-checks`` alone runs the steps on the

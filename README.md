@@ -128,7 +128,7 @@ on it.
 | `make ci-flow` | synthesis, floorplan and global placement, with the flow's constraint, macro and supply checks |
 | `make ci` | the continuous-integration run: `make model`, `make test`, `make reset-timing` with its test, `make stale-status-test`, `make ci-flow`, the tests of the change order's SPEF merge and of the source times (`make flow-tools-test`), the rail check and its test, `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --early` on the placed database, the floorplan and scan check and its test, and the shift-mode SDC check and its test |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow through detailed placement, the project's clock tree stage, global route, detailed route and the final database and GDS; `make route` stops unless memory and swap together reach 56 GB |
-| `make eco` | change order on the detailed route, in the flow variant `FLOW_VARIANT_eco`: repair on the extracted route with a clock buffer of their own for port registers clocked late, then a second round with the changed nets' global route estimates merged into the extracted parasitics (`eco-repair`), the nets of the test_mode fanout cone rebuilt as buffer trees by length (`eco-fanout`), detailed route of the nets that it touched (`eco-route`), fill, final report and GDS (`eco-finish`); each step runs again only when the content of its inputs or its command changes (runs/17 to runs/19) |
+| `make eco` | change order on the detailed route, in the flow variant `FLOW_VARIANT_eco`: repair on the extracted route with a clock buffer of their own for port registers clocked late, then a second round with the changed nets' global route estimates merged into the extracted parasitics (`eco-repair`), the nets of the test_mode fanout cone rebuilt as buffer trees by length (`eco-fanout`), detailed route of the nets that it touched (`eco-route`), fill, final report and GDS (`eco-finish`); each step runs again only when the content of its inputs or its command changes. It made `base_eco` from the clean rebuild of 65d435e (runs/17 to runs/21) and is not part of `make signoff` |
 | `make final-timing` | setup and hold of the final database with its extracted parasitics read for each corner, grouped by endpoint pin and start |
 | `make tree-report STAGE=cts` | the register clock tree of the tree stage (`grt`: global route, `final`: final layout with its SPEF) at each corner, one OpenROAD session per corner, in `tree/` among the variant's reports: insertion delay by region and gating, port register spread, clock slew, hold buffers by what they feed and the tree's depth table (doc/verification.rst, runs/23); `make tree-report-test` shows it stopping on a missing SPEF and on a placed database |
 | `make tile-density` | cell area and pins in tiles of 10 um on the tree database |
@@ -139,7 +139,7 @@ on it.
 | `make shift-timing` | setup and hold of the shift mode at SS and FF on the global route database (`SHIFT_TIMING_ODB`), with `check_setup` |
 | `make power-sources` | writes `signoff/ldpc_slice.power.toml`, the bump feed points for sign-off's drop analysis, from the floorplan |
 | `make scan-sim`, `make xcheck` | scan shift of the placed netlist in Verilator and the four-state reset run of the synthesized netlist in Icarus (see doc/verification.rst) |
-| `make signoff` | rebuilds the flow to the detailed route, runs `make eco`, then `make views` and `make signoff-checks` on the change order's variant |
+| `make signoff` | rebuilds the flow to the final layout (`make final`), then runs `make views` and `make signoff-checks` on it |
 | `make signoff-checks` | `signoff run --record` (with `-D variant=` the flow variant) and the project's own checks on the final layout: scan shift, four-state reset, SLVT share, two-minimum loop report, floorplan check, views check and the tree report (see doc/verification.rst) |
 | `make views` | hand-off views of the final database in `build/views/VARIANT/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode (see doc/integration.rst); `VIEWS_RESULTS` names another results folder |
 | `make views-check`, `make views-check-test` | the LEF against the final database and each Liberty view against the block's own timing at its corner; the test shows the check failing on a view written with the driving cell or with two corners loaded, and on a moved pin |
