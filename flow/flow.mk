@@ -275,3 +275,21 @@ eco-route:
 eco-finish:
 	$(ECO_STEP) $(ECO_RESULTS)/6_final.sha $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/5_2_route.odb -- \
 		$(ORFS_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+# Route fix of FLOW_VARIANT in a variant of its own, FLOW_VARIANT_fix: the register tree's upper
+# nets take single width on M4 and M5 and are routed again among the other wires
+# (flow/scripts/route_fix.tcl), then the flow's fill, final report and GDS there.
+FIX_VARIANT := $(FLOW_VARIANT)_fix
+FIX_RESULTS := $(FLOW_WORK)/results/asap7/ldpc_slice/$(FIX_VARIANT)
+ORFS_FIX = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(FIX_VARIANT),$(ORFS))
+
+.PHONY: route-fix
+route-fix: route
+	mkdir -p $(FIX_RESULTS)
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/clock_period.txt $(FIX_RESULTS)/
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FIX_RESULTS)/5_2_fix_source.odb
+	$(ECO_STEP) $(FIX_RESULTS)/5_2_route.sha $(FIX_RESULTS)/5_2_route.odb \
+		$(FLOW_RESULTS)/5_2_route.odb $(ECO_SCRIPTS)/route_fix.tcl -- \
+		$(ORFS_FIX) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fix.tcl RUN_LOG_NAME_STEM=5_2_route
+	$(ECO_STEP) $(FIX_RESULTS)/6_final.sha $(FIX_RESULTS)/6_final.gds $(FIX_RESULTS)/5_2_route.odb -- \
+		$(ORFS_FIX) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds

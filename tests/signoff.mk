@@ -2,8 +2,8 @@ FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
 FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 FINAL_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 FINAL_WORK ?= $(CURDIR)/build/final_checks
-# the change order's variant keeps the floorplan and scan stitch log of the variant it came from
-SOURCE_VARIANT := $(patsubst %_eco,%,$(FLOW_VARIANT))
+# the change order and route fix variants keep the floorplan and scan stitch log of their source
+SOURCE_VARIANT := $(patsubst %_fix,%,$(patsubst %_eco,%,$(FLOW_VARIANT)))
 SOURCE_RESULTS := $(FLOW_WORK)/results/asap7/ldpc_slice/$(SOURCE_VARIANT)
 SOURCE_LOGS := $(FLOW_WORK)/logs/asap7/ldpc_slice/$(SOURCE_VARIANT)
 
@@ -13,11 +13,12 @@ SIGNOFF_STEPS ?= signoff-run final-scan-sim final-xcheck slvt-share final-two-mi
 .PHONY: signoff signoff-checks signoff-run final-scan-sim final-xcheck final-xcheck-broken \
 	slvt-share slvt-share-test final-two-min two-min-exception-test final-check-floorplan final-tree-report
 
-# The views come first, since sign-off compares the committed ones with them.
+# The route fix's variant is the one signed off. Its views come first, since sign-off compares
+# the committed ones with them.
 signoff:
-	$(MAKE) --no-print-directory final
-	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory signoff-checks
+	$(MAKE) --no-print-directory route-fix
+	$(MAKE) --no-print-directory views FLOW_VARIANT=$(FIX_VARIANT)
+	$(MAKE) --no-print-directory signoff-checks FLOW_VARIANT=$(FIX_VARIANT)
 
 # Every step runs, side by side, each with its log under FINAL_WORK; the last line counts the
 # failures.
