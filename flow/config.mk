@@ -79,9 +79,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 # Design and timing repair at global route, at both corners.
 export SKIP_INCREMENTAL_REPAIR = 0
 # The router's count fell from 60,560 markers after iteration 0 to 470 after 3, then at about two
-# minutes an iteration to 164 after 10 and 87 after 38 (runs/26). It stops after iteration 10 so
-# that route, views and sign-off fit in one working session; the markers left stand in the
-# pending list.
+# minutes an iteration to 156 after 11 and 87 after 38 (runs/26, runs/27). It stops after
+# iteration 11 (iterations 0 to 11) so that route, views and sign-off fit in one working session.
+# The markers left were all on the tree's double width nets, which make route-fix routes again.
 export DETAILED_ROUTE_END_ITERATION = 11
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_post.tcl

@@ -37,4 +37,38 @@ foreach net $nets {
 }
 puts "route fix: [llength $nets] nets moved to clock_upper, wires of $removed taken off"
 puts "route fix: [join [lsort [lmap net $nets {$net getName}]] { }]"
-source $::env(SCRIPTS_DIR)/detail_route.tcl
+
+# The router can stop with DRT-1231 on a pin of a net that it did not touch, whose access the
+# kept wires block. That net loses its wires too and the route starts again, up to eight times.
+proc blocked_pins {} {
+  set f [open $::env(LOG_DIR)/5_2_route.log]
+  set text [read $f]
+  close $f
+  set pins {}
+  foreach {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend pins [string map {\\ {}} $pin]
+  }
+  return [lsort -unique $pins]
+}
+
+set freed {}
+for {set try 1} {1} {incr try} {
+  if {![catch {source $::env(SCRIPTS_DIR)/detail_route.tcl} err]} break
+  set new {}
+  foreach pin [blocked_pins] {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} { error "route fix: no instance for pin $pin" }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {[lsearch -exact $freed [$net getName]] >= 0} continue
+    lappend freed [$net getName]
+    lappend new [$net getName]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  if {[llength $new] == 0 || $try == 8} {
+    error "route fix: detailed route failed after $try tries: $err"
+  }
+  puts "route fix: try $try stopped at a pin without access, wires of [join $new { }] taken off"
+}
+puts "route fix: [llength $freed] nets freed for pin access: [join $freed { }]"
