@@ -283,6 +283,9 @@ FIX_VARIANT := $(FLOW_VARIANT)_fix
 FIX_RESULTS := $(FLOW_WORK)/results/asap7/ldpc_slice/$(FIX_VARIANT)
 ORFS_FIX = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(FIX_VARIANT),$(ORFS))
 
+# pins that stopped a try of the route fix on the rebuild of 54160f0 (DRT-1231)
+ROUTE_FIX_PINS ?= u_xbar/post_ram_wd[863]_reg/SE
+
 .PHONY: route-fix
 route-fix: route
 	mkdir -p $(FIX_RESULTS)
@@ -290,6 +293,6 @@ route-fix: route
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FIX_RESULTS)/5_2_fix_source.odb
 	$(ECO_STEP) $(FIX_RESULTS)/5_2_route.sha $(FIX_RESULTS)/5_2_route.odb \
 		$(FLOW_RESULTS)/5_2_route.odb $(ECO_SCRIPTS)/route_fix.tcl -- \
-		$(ORFS_FIX) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fix.tcl RUN_LOG_NAME_STEM=5_2_route
+		env ROUTE_FIX_PINS='$(ROUTE_FIX_PINS)' $(ORFS_FIX) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fix.tcl RUN_LOG_NAME_STEM=5_2_route
 	$(ECO_STEP) $(FIX_RESULTS)/6_final.sha $(FIX_RESULTS)/6_final.gds $(FIX_RESULTS)/5_2_route.odb -- \
 		$(ORFS_FIX) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
