@@ -81,7 +81,7 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # The router's count fell from 60,560 markers after iteration 0 to 470 after 3, then at about two
 # minutes an iteration to 156 after 11 and 87 after 38 (runs/26, runs/27). It stops after
 # iteration 11 (iterations 0 to 11) so that route, views and sign-off fit in one working session.
-# The markers left were all on the tree's double width nets, which make route-fix routes again.
+# The 156 markers left on the rebuild were all Rect Only, on the tree's double width nets.
 export DETAILED_ROUTE_END_ITERATION = 11
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_post.tcl

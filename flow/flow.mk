@@ -278,13 +278,14 @@ eco-finish:
 
 # Route fix of FLOW_VARIANT in a variant of its own, FLOW_VARIANT_fix: the register tree's upper
 # nets take single width on M4 and M5 and are routed again among the other wires
-# (flow/scripts/route_fix.tcl), then the flow's fill, final report and GDS there.
+# (flow/scripts/route_fix.tcl), then the flow's fill, final report and GDS there. Not part of
+# make signoff: on the rebuild of 54160f0 its tries stopped on pins without access (runs/27).
 FIX_VARIANT := $(FLOW_VARIANT)_fix
 FIX_RESULTS := $(FLOW_WORK)/results/asap7/ldpc_slice/$(FIX_VARIANT)
 ORFS_FIX = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(FIX_VARIANT),$(ORFS))
 
 # pins that stopped a try of the route fix on the rebuild of 54160f0 (DRT-1231)
-ROUTE_FIX_PINS ?= u_xbar/post_ram_wd[863]_reg/SE
+ROUTE_FIX_PINS ?= u_xbar/post_ram_wd[863]_reg/SE u_proc_1/u_q_buffer/g_entry[14].value[5]_reg/SE
 
 .PHONY: route-fix
 route-fix: route

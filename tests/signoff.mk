@@ -13,12 +13,11 @@ SIGNOFF_STEPS ?= signoff-run final-scan-sim final-xcheck slvt-share final-two-mi
 .PHONY: signoff signoff-checks signoff-run final-scan-sim final-xcheck final-xcheck-broken \
 	slvt-share slvt-share-test final-two-min two-min-exception-test final-check-floorplan final-tree-report
 
-# The route fix's variant is the one signed off. Its views come first, since sign-off compares
-# the committed ones with them.
+# The views come first, since sign-off compares the committed ones with them.
 signoff:
-	$(MAKE) --no-print-directory route-fix
-	$(MAKE) --no-print-directory views FLOW_VARIANT=$(FIX_VARIANT)
-	$(MAKE) --no-print-directory signoff-checks FLOW_VARIANT=$(FIX_VARIANT)
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory signoff-checks
 
 # Every step runs, side by side, each with its log under FINAL_WORK; the last line counts the
 # failures.
