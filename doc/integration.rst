@@ -4,11 +4,11 @@ Integration notes
 ``ldpc_slice`` is delivered as a flat hard macro in ASAP7 with its own power
 grid up to M9. A top level places it, feeds its supplies from bumps over its M9
 straps, balances its two clocks against the latencies given here and times
-its ports with the Liberty views. The views and every figure below come from
-the final database of the change order ``base_eco`` of the clean rebuild,
-which is routed and extracted but not signed off. Its open items (routing
-markers, timing, port skew, slew and static drop) are listed in
-``signoff/pending``. Which figures rest on the SRAMs' typical view and are
+its ports with the Liberty views. The views and the figures below come from
+the final database of the rebuild ``base`` (runs/27), which is routed and
+extracted but not signed off; its open items are in ``signoff/pending``.
+Figures that were measured on the earlier change order ``base_eco`` say so
+where they stand. Which figures rest on the SRAMs' typical view and are
 estimates is given under `Estimates`_.
 
 Outline and orientation
@@ -57,7 +57,7 @@ rectangle of each pin is in ``views/ldpc_slice.lef``.
    * - South
      - M5
      - ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``
-     - x 81.13 to 197.00
+     - x 81.13 to 90.16
    * - North
      - M5
      - ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``,
@@ -65,9 +65,8 @@ rectangle of each pin is in ``views/ldpc_slice.lef``.
      - x 81.13 to 197.00
 
 The south and north pins lie in the centre channel between the two columns of
-posterior banks. ``ahb_hrdata`` spreads over the whole channel width, and the
-other AHB-Lite pins with the fabric clock and reset sit between x 81.2 and
-89.9 um. The ports and their clocks are listed in :doc:`interface`.
+posterior banks. The south pins, ``ahb_hrdata`` included, sit between x 81.1
+and 90.2 um. The ports and their clocks are listed in :doc:`interface`.
 
 Supplies
 --------
@@ -97,21 +96,20 @@ SRAM power         3 mW per 64x256, 4 mW per 256x128 at full activity
 =================  ==========================================================
 
 The static drop limit is 2% per rail for the two levels together, because
-their drops add. The sign-off run of ``base_eco`` (run record *Sign-off
-verdict of the clean rebuild, register names and the tree over the
-memories*) measured the block's own drop at the workload's power of
-186.7 mW, from the bump feed points above:
+their drops add. The sign-off run of the rebuild ``base`` (run record
+*Rebuild to the final layout, the tree's double width markers and
+sign-off*) measured the block's own drop at the workload's power of
+147.8 mW, from the bump feed points above:
 
-======  ===============  =====================================================
-Rail    Drop             Top level's share of the 2% limit
-======  ===============  =====================================================
-VDD     2.27% (15.9 mV)  none, the block alone exceeds the limit by 0.27%
-VSS     2.14% (15.0 mV)  none, the block alone exceeds the limit by 0.14%
-======  ===============  =====================================================
+======  ==============  =====================================================
+Rail    Drop            Top level's share of the 2% limit
+======  ==============  =====================================================
+VDD     0.92% (6.4 mV)  1.08%
+VSS     0.89% (6.2 mV)  1.11%
+======  ==============  =====================================================
 
-Both peaks sit at a stack of clock tree buffers beside ``u_post_ram_2``
-(83.9, 73.7 um). The drop is an open item of the block. Until it is reduced,
-the top level has no share of the limit left at these bump positions.
+The VDD peak is at ``u_check_ram_1`` (268.7, 87.3 um) and the VSS peak at
+the clock buffer of ``u_post_ram_5`` (194.3, 88.6 um).
 
 Clocks
 ------
@@ -123,7 +121,7 @@ block's latency from the clock pin. Port budgets count from the mean arrival
 at the block's registers (see `Port timing`_).
 
 The table gives the clock arrival at the rising-edge registers, measured on
-the final database of ``base_eco`` by ``make views-check``
+the final database of ``base`` (runs/27) by ``make views-check``
 (``flow/scripts/views_figures.tcl``, one corner per session, extracted
 parasitics and no derate, as in the Liberty views). The mean is taken midway
 between early and late arrival at each register, as the port budgets take it.
@@ -131,25 +129,25 @@ between early and late arrival at each register, as the port budgets take it.
 ==========  ======  =========  ========  =====  ======  ======
 Clock       Corner  Registers  Earliest  Mean   Latest  Spread
 ==========  ======  =========  ========  =====  ======  ======
-core_clk    SS      28,435     285.1     426.6  642.0   357.0
-core_clk    FF      28,435     185.1     283.0  468.9   283.8
-fabric_clk  SS      148        56.6      63.4   69.7    13.1
-fabric_clk  FF      148        35.2      40.8   45.9    10.7
+core_clk    SS      28,530     306.8     394.0  455.6   148.8
+core_clk    FF      28,530     218.7     275.3  321.4   102.8
+fabric_clk  SS      151        64.8      72.6   80.5    15.7
+fabric_clk  FF      151        42.9      49.5   56.0    13.1
 ==========  ======  =========  ========  =====  ======  ======
 
-Times are in ps. The spread of ``core_clk`` includes the gated branches and
-the detoured level-5 net of ``base_eco`` that stand open in
-``signoff/pending``. The registers behind the ports see narrower ranges:
+Times are in ps. The spread of ``core_clk`` counts every register, those
+behind the clock gates included. The registers behind the ports see narrower
+ranges:
 
 ==========  ==========  ==============  ==============
 Interface   Clock       SS (ps)         FF (ps)
 ==========  ==========  ==============  ==============
-llr         core_clk    343.2 to 530.6  235.8 to 379.7
-dout        core_clk    328.7 to 531.2  224.3 to 380.4
-status      core_clk    436.7 to 468.0  292.3 to 320.7
-scan        core_clk    423.0 to 440.0  279.6 to 295.7
-ahb         fabric_clk  56.8 to 67.3    35.5 to 43.1
-scan        fabric_clk  68.0            43.9
+llr         core_clk    356.0 to 442.8  259.2 to 315.4
+dout        core_clk    347.8 to 442.5  249.7 to 315.9
+status      core_clk    377.1 to 450.0  270.2 to 320.4
+scan        core_clk    393.9 to 428.5  272.9 to 305.4
+ahb         fabric_clk  65.0 to 80.0    43.0 to 55.4
+scan        fabric_clk  76.7            52.2
 ==========  ==========  ==============  ==============
 
 These are the capture registers of the worst setup and hold path of each
@@ -202,41 +200,43 @@ the setup arc fits in the period less the setup uncertainty. At hold, the
 hold arc plus the hold uncertainty (8 ps) must not exceed the mean latency.
 An output meets its budget when its clock-to-output fits in the mean latency
 plus the period, less the budget and the uncertainty. The table gives the
-largest arc of each interface in the views of ``base_eco``, at the SDC's load
+largest arc of each interface in the views of ``base``, at the SDC's load
 of 5 fF, with the block's earliest clock-to-output from its own timing (ps).
 
 =========  ===============  ======  ======  =========================
 Interface  Arc              SS      FF      Block's earliest, SS / FF
 =========  ===============  ======  ======  =========================
-llr        setup            38.0    -19.7
-llr        hold             340.8   240.8
-llr        clock-to-output  702.2   442.9   611.6 / 377.4
-dout       setup            -2.8    2.8
-dout       hold             277.7   182.7
-dout       clock-to-output  856.5   578.4   692.0 / 430.6
-status     clock-to-output  827.2   541.6   697.8 / 439.8
-ahb        setup            283.5   152.4
-ahb        hold             12.6    14.2
-ahb        clock-to-output  208.4   113.6   165.7 / 92.7
+llr        setup            -25.1   -57.7
+llr        hold             333.3   249.6
+llr        clock-to-output  830.7   562.3   574.1 / 381.8
+dout       setup            17.0    1.7
+dout       hold             217.1   170.6
+dout       clock-to-output  850.9   563.3   622.4 / 409.8
+status     clock-to-output  849.5   578.6   681.5 / 447.7
+ahb        setup            309.6   165.2
+ahb        hold             17.4    16.7
+ahb        clock-to-output  260.8   143.8   188.7 / 112.0
 =========  ===============  ======  ======  =========================
 
 Two properties of the Liberty views matter for the top level:
 
 - Each output has one ``rising_edge`` arc, the latest clock-to-output. The
-  earliest change of an output comes up to 91 ps before its latest
-  (``llr_ready`` at SS, 66 ps at FF), so a top level's hold check on the
+  earliest change of an output comes up to 257 ps before its latest
+  (``llr_ready`` at SS, whose latest path starts at the core reset
+  synchronizer; 181 ps at FF), so a top level's hold check on the
   block's outputs must use the block's earliest figures in the last column,
   or time the block flat from its netlist and SPEF.
 - ``write_timing_model`` lumps the wire from an output's last buffer to its
   pin into the pin's capacitance and leaves out that wire's resistance. A
-  clock-to-output arc therefore reads up to 14.7 ps earlier than the block's
-  own timing (``dout_last``, whose last buffer drives a 36 fF wire to the
-  pin). For the same reason the view gives ``dout_last`` a slew of 44 ps at
-  SS, where the block's own timing reads 230 ps at the pin (201 ps on
-  ``scan_out[6]``, against 141 ps in the view).
+  clock-to-output arc therefore reads up to 9.0 ps earlier than the block's
+  own timing (``dout_data[2]`` at FF, whose output buffer sits 103 um from
+  the pin; 8.1 ps on ``dout_last``, whose last buffer drives a 21.5 fF wire
+  to the pin). For the same reason the view gives ``dout_last`` a slew of
+  32 ps at SS, where the block's own timing reads 93 ps at the pin (224 ps on
+  ``dout_data[25]``, against 175 ps in the view).
 
-The reset inputs carry a ``setup_rising`` arc only (-334.2 ps for
-``core_rst_n`` and -19.6 ps for ``fabric_rst_n`` at SS). They are asynchronous
+The reset inputs carry a ``setup_rising`` arc only (-330.0 ps for
+``core_rst_n`` and -19.2 ps for ``fabric_rst_n`` at SS). They are asynchronous
 and need no timing at the top beyond the 950 ps bound to their synchronizer
 that the block's SDC sets. The arcs leave out the OCV derate of 5% and the
 10% derate of the SRAMs, and a top level applies its own derates to them.
@@ -313,8 +313,8 @@ sign-off times them at every corner with that view and a derate of 10% either
 way, and its internal setup and hold slack are estimates for that reason. No
 port path crosses an SRAM on its data or clock side (checked on every path
 that the views check reads), so the port arcs and clock latencies above do
-not rest on the typical view. The power of 186.7 mW and the static drop rest
-on the SRAM power of the requirements and are estimates.
+not rest on the typical view. The power and the static drop given under
+`Supplies`_ rest on the SRAM power of the requirements and are estimates.
 
 Views
 -----
@@ -363,14 +363,15 @@ Each Liberty view is written by ``write_timing_model`` in an OpenROAD session
 of its own, with only that corner's cell libraries and the SRAMs' typical view
 loaded, the extracted SPEF read and clocks propagated
 (``flow/scripts/views_liberty.tcl``). With several corners loaded, every view
-would get the slow clock-to-output (on ``base_eco`` a fast view written with
-SS loaded as well read 855.6 ps on ``dout``, against 593.1 ps). The SDC of the
-views is the functional SDC without its driving cell, which the model would
-count into every arc (on ``base_eco`` at SS, 43 ps more clock-to-output on
-``core_clk`` and 21 ps on ``fabric_clk``, and setup and hold arcs moved by up
-to 38 ps), and with the port budgets counted from the clock alone, since the
-model leaves port delays and derates out. The model's area is replaced by the
-outline's.
+would get the slow clock-to-output. The SDC of the views is the functional SDC
+without its driving cell, which the model would count into every arc, and
+with the port budgets counted from the clock alone, since the model leaves
+port delays and derates out. Both effects were measured once by
+``make views-check-test`` on ``base_eco`` (runs/21), not on ``base``: a fast
+view written with SS loaded as well read 855.6 ps on ``dout``, against
+593.1 ps, and the driving cell added 43 ps of clock-to-output on ``core_clk``
+and 21 ps on ``fabric_clk`` at SS and moved setup and hold arcs by up to
+38 ps. The model's area is replaced by the outline's.
 
 The mode SDCs name the register clock pin that each budget counts from
 (``-reference_pin``), which the mean arrival helper of the source SDCs chose
@@ -385,8 +386,9 @@ Liberty view is compared with the block's own timing at its corner, read by
 OpenSTA on the final database in a session of its own, port by port: setup
 and hold at the inputs, clock-to-output at the outputs and the clock tree
 paths. Every arc must agree within 1 ps, except that a clock-to-output arc
-may read up to 16 ps early for the lumped wire above. On ``base_eco`` the
-largest differences were 0.5 ps on inputs and -14.7 ps on outputs.
+may read up to 16 ps early for the lumped wire above. On ``base`` (runs/27)
+the largest differences over the three corners were 0.5 ps on inputs and
+-9.0 ps on outputs.
 ``make views-check-test`` shows the check failing on a view written with the
 driving cell, on a fast view written with the slow corner loaded as well, and
 on a LEF with one pin moved.

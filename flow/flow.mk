@@ -277,7 +277,7 @@ eco-finish:
 		$(ORFS_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # Route fix of FLOW_VARIANT in a variant of its own, FLOW_VARIANT_fix: the register tree's upper
-# nets take single width on M4 and M5 and are routed again among the other wires
+# nets take single width with double spacing and are routed again among the other wires
 # (flow/scripts/route_fix.tcl), then the flow's fill, final report and GDS there. Not part of
 # make signoff: on the rebuild of 54160f0 its tries stopped on pins without access (runs/27).
 FIX_VARIANT := $(FLOW_VARIANT)_fix

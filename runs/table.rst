@@ -109,6 +109,12 @@ Record                      Stage reached           WNS (ps)  TNS (ps)   Hold (p
                             of 54160f0)
 26_stale_status_shift_sdc   global route            +0.8      -          +5.0        0                -       +317 and +41
                             (rebuild)                                                                         buffers, 159 hold
+27_route_fix_signoff        detailed route          -         -          -           -                156     -
+                            (rebuild, to 11)
+27_route_fix_signoff        route fix trial         -         -          -           -                648     -
+                            (base_fix, stopped)
+27_route_fix_signoff        sign-off of base,       -91.9     -4,321     -14.8       -                156     22,589
+                            SIGNOFF FAIL
 ==========================  ======================  ========  =========  ==========  ===============  ======  ===================
 
 (1) Not meaningful: the port budgets were not re-read after the stock clock tree step.
@@ -119,20 +125,26 @@ in one session, and hold is the worse of the two (SS in the hold paths read on t
 run 13). Runs 07 and 08 used the RTL of c526011, whose netlist lost four rotator lanes in
 synthesis (runs/09). The global route figures of runs 13 to 15 use global route parasitics after
 the hook named in each record, with no timing repair. The DRC column counts the detailed router's
-own markers, except for the sign-off rows of runs 17 and 21, which give sign-off's routing check.
+own markers, except for the sign-off rows of runs 17, 21 and 27, which give sign-off's routing
+check; the route fix trial's 648 is the router's count 80% into its first iteration, where it was
+stopped.
 
 Stage times
 -----------
 
-Wall times of the stages of the last clean rebuild (runs/26), from each stage's log, with the
+Wall times of the stages of the last clean rebuild (runs/27), from each stage's log, with the
 thread count that make passed to the flow.
 
 ==============  ===========  =======
 Stage           Wall time    Threads
 ==============  ===========  =======
-synthesis       3 min 54 s   1
-floorplan       56 s         12
-placement       13 min 50 s  12
-tree stage      21 min 10 s  12
-global route    40 min 47 s  12
+synthesis       3 min 10 s   1
+floorplan       1 min 5 s    12
+placement       14 min 10 s  12
+tree stage      19 min 9 s   12
+global route    31 min 25 s  12
+detailed route  1 h 58 min   12
+final           10 min       12
+views           3 min        4 each
+sign-off        1 h 32 min   8
 ==============  ===========  =======

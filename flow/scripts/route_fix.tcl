@@ -2,12 +2,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_fix_source.odb 5_1_grt.sdc
 
-# M4 and M5 are rectangle-only and allow widths of 24, 120, 216 nm and up. The tree's double
-# width rule (48 nm) gave the router shapes that it could not make rectangles where a wide wire
-# meets a via; all 156 markers left after its last iteration were of this kind, on these nets.
-# The nets keep double spacing on M4 to M7 and double width on M6 and M7, and are routed again.
+# M4 and M5 are rectangle-only and allow widths of 24, 120, 216 nm and up, and the deck forbids
+# even multiples of the minimum width on M4 to M7. The tree's double width rule (48 nm) broke
+# both: all 156 router markers left after its last iteration were Rect Only on these nets. The
+# nets keep double spacing on M4 to M7 at single width, and are routed again.
 set block [ord::get_db_block]
-create_ndr -name clock_upper -spacing {M1:M3 *1 M4:M7 *2} -width {M1:M5 *1 M6:M7 *2}
+create_ndr -name clock_upper -spacing {M1:M3 *1 M4:M7 *2} -width {M1:M7 *1}
 set rule [$block findNonDefaultRule clock_upper]
 set old [$block findNonDefaultRule clock_double]
 if {$rule eq "NULL" || $old eq "NULL"} {

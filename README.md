@@ -9,53 +9,57 @@ enter at eight per beat, data leaves at 64 bits per beat, and an AHB-Lite port
 on an asynchronous fabric clock holds the configuration and status. The block
 is 278.1 x 278.1 um and synthesizes to about 125,000 cells.
 
-<img src="doc/images/layout.png" width="400" alt="routed layout of base_eco">
+<img src="doc/images/layout.png" width="400" alt="routed layout of the rebuild base">
 
-The block is **not signed off**. The latest full sign-off run, on the change
-order `base_eco` of a clean rebuild of commit 65d435e with the checks of
-2b6a744, reads SIGNOFF OPEN: 19 checks pass and eight are open (runs/21,
-recorded in `runs/signoff.csv`). The picture shows that layout's cell
-density, memories with their pin faces, keep-out and clock tree
-(`make layout-picture`).
+The block is **not signed off**. The picture shows the final layout of a
+clean rebuild of commit 54160f0's design inputs (`base`, runs/27): cell
+density, memories with their pin faces, keep-out and clock tree (`make
+layout-picture`). Its detailed route stops after the router's iteration 11
+with 156 markers, all of the Rect Only rule on M4 and M5 and all on the 23
+upper nets of the register tree, whose double width rule (48 nm) the two
+rectangle-only layers do not allow. Its sign-off run reads SIGNOFF FAIL: 20
+checks pass; LVS, RTL against netlist, static drop and port skew meet
+every item and failed only on pending rows that had nothing left under
+them (now removed); slack fails on hold and output setup misses that had no
+pending row (now listed); routing, DRC and slew are open (runs/27).
 
-Since that run the RTL makes the enable and Q buffer pointer copies itself
-and writes `pk_word[5]` as a constant (runs/22), the tree stage builds a
-planned register tree of 8 levels and 929 buffers in place of the tree
-builder's 16 levels and 14,470 buffers (runs/24), and the handshake
-receivers no longer capture a request that was raised before their own
-reset (runs/26). A clean rebuild of commit 54160f0 reached the global route
-with no overflow, setup +0.8 ps at SS and hold +5.0 ps after repair at both
-corners, 1,582 hold buffers in place of 6,020, and the core_clk port
-registers within 27.5 ps of the clock mean at SS (runs/26). Its detailed
-route fell from 60,560 router markers to 87 in 39 iterations and had not
-ended when runs/26 was written; its change order and sign-off have not run,
-so its figures are not in the table below.
+The latest full sign-off run before it, on the change order `base_eco` of a
+clean rebuild of commit 65d435e with the checks of 2b6a744, read SIGNOFF
+OPEN: 19 checks passed and eight were open (runs/21). Since that run the
+RTL makes the enable and Q buffer pointer copies itself and writes
+`pk_word[5]` as a constant (runs/22), the tree stage builds a planned
+register tree of 8 levels and 929 buffers in place of the tree builder's 16
+levels and 14,470 buffers (runs/24), and the handshake receivers no longer
+capture a request that was raised before their own reset (runs/26).
 
 ## Targets and results
 
-Results are those of the sign-off run of `base_eco` (runs/21) unless the
-source names another run.
+Results are those of the sign-off run of the rebuild `base` (runs/27,
+`make signoff-checks` on commit 0af43ea with the views of e185c7a) unless
+the source names another run.
 
 | Item | Target | Result | Source |
 |---|---|---|---|
 | Codeword interval at R = 5 | at most 3,800 / P = 1,900 cycles | 1,862 cycles, P = 2 | `+test=workload` |
-| Testbench runs | all pass | 12 of 12, bit-exact against the model | sign-off bench |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.9% and 98.4%; 28 of 30 and 17 of 20 | sign-off coverage, mutants (runs/22) |
+| Testbench runs | all pass | 16 of 16 items pass, bit-exact against the model | sign-off bench |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass | sign-off coverage, mutants |
 | Gate-level runs | all pass | 24 of 24 | sign-off gatesim |
 | Netlist against synthesis, structure, crossings | pass | pass | sign-off equiv, structure, crossings |
-| RTL against netlist | every register paired | 7,133 of 28,476 registers unpaired (array bit names); passes on the floorplan of the RTL copies (runs/22) and on the rebuild's global route (runs/25) | sign-off rtl |
-| Setup at SS, TT, FF | 950 ps | SS -230.7 ps at 229 endpoints, TT -14.4 ps at 1 | sign-off slack |
-| Hold | met at every corner | +3.5 ps | sign-off slack |
-| Port skew | within 47.5 ps of the clock mean | 88.6 ps at SS | sign-off clocks |
-| Slew and capacitance | within the Liberty limits | slew over 0.32 ns at 12 to 16 pins | sign-off electrical |
-| Static IR per rail | 2% | VDD 2.27%, VSS 2.14% | sign-off ir |
-| Routing, DRC, LVS | clean | 663 shorts and 8,213 rule markers; 11 of 14 DRC rule items fail; 350 LVS shorts | sign-off routing, drc, lvs |
-| Power | reported | 186.7 mW at the workload's activity | sign-off power |
+| RTL against netlist | every register paired | pass | sign-off rtl |
+| Setup at SS, TT, FF | 950 ps | SS -91.9 ps at 196 of 63,996 endpoints; output setup -21.9 ps at 3 status outputs; TT and FF met | sign-off slack |
+| Hold | met at every corner | FF -14.8 ps at 175 endpoints (func) and 177 (shift), TT -5.0 ps at 5, SS met | sign-off slack |
+| Port skew | within 47.5 ps of the clock mean | pass; the tree report's furthest port register is 44.0 ps from the mean at SS | sign-off clocks, `make final-tree-report` |
+| Slew and capacitance | within the Liberty limits | slew over 0.32 ns at 542 pins (SS), 152 (TT), 235 (FF); no capacitance miss | sign-off electrical |
+| Static IR per rail | 2% | pass; VDD 0.92% (6.4 mV), VSS 0.89% (6.2 mV) in the check's drop runs | sign-off ir |
+| Routing | clean | no open net; 156 Rect Only markers (81 on M4, 75 on M5), all on the tree's 23 double width nets | sign-off routing |
+| DRC | clean | 6 of 9 rule items fail in the 157 windows run (M4.W.3 49, M4.AUX.3 18, M5.AUX.3 18, M5.W.3 12, M6.W.3 12, M7.W.3 4) | sign-off drc |
+| LVS | pins and ports on their nets | pass | sign-off lvs |
+| Power | reported | 147.8 mW at the workload's activity | sign-off power |
 | Outline | at most 77,340 um2 | 77,339.6 um2 (278.1 x 278.1 um) | flow/config.mk |
-| SLVT share | at most 35% | 8.7% | `make slvt-share` |
-| Two-minimum loop endpoints | positive setup slack at SS | +30.3 ps at 768 endpoints | `make final-two-min` |
+| SLVT share | at most 35% | 13.0% | `make slvt-share` |
+| Two-minimum loop endpoints | positive setup slack at SS | +184.2 ps at 768 endpoints | `make final-two-min` |
 | Scan chains | every chain shifts | 8 of 8 | `make final-scan-sim` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN | `make signoff-checks` (runs/21) |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (20 passed; failed: rtl, ir, lvs, clocks on rows with nothing under them, slack on unlisted misses; open: routing, drc, electrical) | `make signoff-checks` (runs/27) |
 
 The SRAM views are typical only, so every timing and IR figure is an
 estimate. The history of the flow variants and their figures is in `runs/`,
@@ -65,26 +69,28 @@ with `runs/table.rst` as the index.
 
 Every open check is listed with its figure and cause in `signoff/pending`.
 
-- Routing, DRC and LVS: the route of `base_eco` stopped after two router
-  iterations (9,486 markers), spread over the cell area and along the M5
-  supply straps (`doc/images/congestion.png`, `make congestion-map`). The
-  flow now routes to the router's last iteration; on the rebuild of
-  54160f0 the count reached 87 after 39 iterations (runs/26).
-- Slack, clocks, electrical and IR of `base_eco` trace to the tree builder's
-  register tree (runs/20, runs/21), which the planned tree replaces. They
-  are to be judged on the rebuild. The pending rows name the items that
-  failed on `base_eco` (setup at SS and TT, port skew in the func mode,
-  slew), so a miss of any other item fails sign-off.
-- The shift SDC now times every register behind a clock gate. On the
-  rebuild's global route the shift mode meets setup and hold at SS and FF
-  (hold +5.0 ps at FF, runs/26); it has not been timed on a routed layout.
-- A full rebuild to sign-off takes longer than one working session on this
-  machine (about 1 h 20 min to global route, 3 h or more of detailed
-  route, the change order, and 3 to 4 h of sign-off), and a rebuild is lost
-  when the machine is replaced, so the rebuild of 54160f0 has not reached
-  sign-off.
-- The Liberty views in `views/` are those of `base_eco`; they are rebuilt
-  from the signed-off layout with `make views-update`. They carry the late
+- Routing and DRC: the detailed route stops after the router's iteration
+  11 with 156 Rect Only markers on the tree's 23 double width nets (runs/27).
+  Sign-off's deck finds the same rule at fault: 6 of its 9 items fail, on
+  widths that are even multiples of the minimum on M4 to M7 and on bends
+  on M4 and M5. `make route-fix` gives those nets single width and routes
+  them again on the routed database; on the rebuild its runs stopped on
+  scan enable pins left without access and did not finish. A tree rule of
+  single width with double spacing, set in the tree stage, would avoid the
+  markers at their source, at the cost of a rebuild from the tree stage.
+- Timing and slew: the flow's last timing and design repair is at the
+  global route (setup +0.8 ps, hold +5.0 ps there). On the extracted route
+  setup misses by 91.9 ps at SS, hold by 14.8 ps at FF, mostly on scan chain
+  hops into SI, and slew by up to 0.1 ns at 542 pins at SS, among them the
+  SE pins of the copied clock gates on `test_mode`. The change order of
+  `base_eco` (`make eco`) repaired these on its layout and is not part of
+  the flow now; a repair on the routed database costs at least one more
+  router pass over the die (about 30 minutes here).
+- The pending rows were checked against this run: rows with nothing under
+  them (rtl, ir, lvs, port skew, setup at TT) are removed, and the hold
+  and output setup misses have rows of their own. No second run has
+  confirmed that the list now covers every miss.
+- The Liberty views in `views/` are those of `base`. They carry the late
   clock-to-output only (doc/integration.rst).
 - No release has been made.
 
@@ -92,17 +98,16 @@ Every open check is listed with its figure and cause in `signoff/pending`.
 
 `make signoff` builds the block from a clean checkout: synthesis,
 floorplan, placement, the planned clock tree, global route with timing
-repair at both corners, detailed route, the change order, fill and GDS, the
-hand-off views, then `make signoff-checks`. On this machine (15 cores)
-synthesis to global route took 1 h 20 min on twelve threads in the current
-rebuild (runs/26), the detailed route of `base_eco` about 3 hours for two
-iterations on twelve threads, and sign-off 3 to 4 hours, so the run spans
-more than one working day. make resumes at the last stage written, and a stage runs
-again only when the content of its inputs changes. The detailed router
-keeps each batch of workers until the batch ends, about 45 GB at this size,
-so on the 47 GB machine it needs a swap file, set up as root with
-`fallocate -l 64G /var/cache/swapfile`, `chmod 600`, `mkswap` and `swapon`
-on it.
+repair at both corners, detailed route to the router's iteration 11, fill,
+final report and GDS, the hand-off views, then `make signoff-checks`. On
+this machine (15 cores, twelve threads for the flow) synthesis to global
+route took 1 h 12 min, the detailed route 1 h 58 min, the final stage 10
+min, the views 3 min and sign-off 1 h 32 min (runs/27). make resumes at
+the last stage written, and a stage runs again only when the content of
+its inputs changes. The detailed router keeps each batch of workers until
+the batch ends, up to 49 GB at this size, so on the 47 GB machine it needs
+a swap file, set up as root with `fallocate -l 64G /var/cache/swapfile`,
+`chmod 600`, `mkswap` and `swapon` on it.
 
 ## Layout of the repository
 
@@ -129,6 +134,7 @@ on it.
 | `make ci` | the continuous-integration run: `make model`, `make test`, `make reset-timing` with its test, `make stale-status-test`, `make ci-flow`, the tests of the change order's SPEF merge and of the source times (`make flow-tools-test`), the rail check and its test, `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --early` on the placed database, the floorplan and scan check and its test, and the shift-mode SDC check and its test |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow through detailed placement, the project's clock tree stage, global route, detailed route and the final database and GDS; `make route` stops unless memory and swap together reach 56 GB |
 | `make eco` | change order on the detailed route, in the flow variant `FLOW_VARIANT_eco`: repair on the extracted route with a clock buffer of their own for port registers clocked late, then a second round with the changed nets' global route estimates merged into the extracted parasitics (`eco-repair`), the nets of the test_mode fanout cone rebuilt as buffer trees by length (`eco-fanout`), detailed route of the nets that it touched (`eco-route`), fill, final report and GDS (`eco-finish`); each step runs again only when the content of its inputs or its command changes. It made `base_eco` from the clean rebuild of 65d435e (runs/17 to runs/21) and is not part of `make signoff` |
+| `make route-fix` | the register tree's upper nets of the detailed route, in the flow variant `FLOW_VARIANT_fix`: single width with double spacing in place of the double width rule, their wires taken off and routed again among the others, then fill, final report and GDS; a net whose pin is left without access (DRT-1231) is freed too and the route starts again. On the rebuild it did not reach a routed database (runs/27), and it is not part of `make signoff` |
 | `make final-timing` | setup and hold of the final database with its extracted parasitics read for each corner, grouped by endpoint pin and start |
 | `make tree-report STAGE=cts` | the register clock tree of the tree stage (`grt`: global route, `final`: final layout with its SPEF) at each corner, one OpenROAD session per corner, in `tree/` among the variant's reports: insertion delay by region and gating, port register spread, clock slew, hold buffers by what they feed and the tree's depth table (doc/verification.rst, runs/23); `make tree-report-test` shows it stopping on a missing SPEF and on a placed database |
 | `make tile-density` | cell area and pins in tiles of 10 um on the tree database |
