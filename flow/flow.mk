@@ -59,7 +59,13 @@ route: grt
 		if (gb < need) {printf "detailed route needs %d GB of memory and swap, this machine has %.0f\n", need, gb; exit 1}}' /proc/meminfo
 	$(ORFS) route
 
+# The flow's make does not track the final report's hook, which swaps cells on the extracted
+# route (flow/scripts/final_vt_swap.tcl): a newer hook redoes the report.
+FINAL_HOOKS = flow/scripts/final_pre.tcl flow/scripts/final_vt_swap.tcl
 final: route
+	@for hook in $(FINAL_HOOKS); do \
+		if [ $$hook -nt $(FLOW_LOGS)/6_report.log ]; then rm -f $(FLOW_LOGS)/6_report.log; fi; \
+	done
 	$(ORFS) finish
 
 ci-flow: floorplan
@@ -270,11 +276,37 @@ eco-route:
 	$(ECO_STEP) $(ECO_RESULTS)/5_2_route.sha $(ECO_RESULTS)/5_2_route.odb \
 		$(ECO_RESULTS)/5_2_eco_fanout.odb $(ECO_RESULTS)/eco_nets_routed.txt $(ECO_SCRIPTS)/eco_route.tcl \
 		$(ECO_SCRIPTS)/eco_nets.tcl -- \
-		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route
+		env ECO_ROUTE_INPUT=5_2_eco_fanout.odb $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
+		RUN_LOG_NAME_STEM=5_2_route
 
 eco-finish:
 	$(ECO_STEP) $(ECO_RESULTS)/6_final.sha $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/5_2_route.odb -- \
 		$(ORFS_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+# Hold change order on the detailed route of FLOW_VARIANT in a variant of its own, FLOW_VARIANT_hold:
+# threshold swap, slew and hold repair on the extracted route (flow/scripts/eco_hold.tcl), the
+# detailed route of the nets that changed (eco_route.tcl), then the flow's fill, final report
+# and GDS there. Margins in ps.
+HOLD_VARIANT := $(FLOW_VARIANT)_hold
+HOLD_RESULTS := $(FLOW_WORK)/results/asap7/ldpc_slice/$(HOLD_VARIANT)
+ORFS_HOLD = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(HOLD_VARIANT),$(ORFS))
+HOLD_ENV = ECO_SOURCE=$(FLOW_VARIANT) ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_HOLD_MARGIN=8
+
+.PHONY: eco-hold
+eco-hold: route
+	mkdir -p $(HOLD_RESULTS)
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/clock_period.txt $(HOLD_RESULTS)/
+	$(ECO_STEP) $(HOLD_RESULTS)/5_2_eco_hold.sha $(HOLD_RESULTS)/5_2_eco_hold.odb $(ECO_SOURCE_FILES) \
+		$(ECO_SCRIPTS)/eco_hold.tcl $(ECO_SCRIPTS)/final_vt_swap.tcl $(ECO_SCRIPTS)/eco_common.tcl \
+		$(ECO_SCRIPTS)/eco_nets.tcl -- \
+		env $(HOLD_ENV) $(ORFS_HOLD) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_2_eco_hold
+	$(ECO_STEP) $(HOLD_RESULTS)/5_2_route.sha $(HOLD_RESULTS)/5_2_route.odb \
+		$(HOLD_RESULTS)/5_2_eco_hold.odb $(ECO_SCRIPTS)/eco_route.tcl $(ECO_SCRIPTS)/eco_nets.tcl -- \
+		env ECO_ROUTE_INPUT=5_2_eco_hold.odb $(ORFS_HOLD) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
+		RUN_LOG_NAME_STEM=5_2_route
+	$(ECO_STEP) $(HOLD_RESULTS)/6_final.sha $(HOLD_RESULTS)/6_final.gds $(HOLD_RESULTS)/5_2_route.odb \
+		$(FINAL_HOOKS) -- \
+		$(ORFS_HOLD) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # Route fix of FLOW_VARIANT in a variant of its own, FLOW_VARIANT_fix: the register tree's upper
 # nets take single width with double spacing and are routed again among the other wires

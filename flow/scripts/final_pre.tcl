@@ -2,3 +2,5 @@
 # value is in kohm per um of minimum width, 0.4 ohm a square as in sign-off.
 set_layer_rc -layer M8 -resistance 1.0e-2 -capacitance 0
 set_layer_rc -layer M9 -resistance 1.0e-2 -capacitance 0
+
+source $::env(LDPC_FLOW_DIR)/scripts/final_vt_swap.tcl
