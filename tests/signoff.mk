@@ -2,8 +2,8 @@ FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
 FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 FINAL_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 FINAL_WORK ?= $(CURDIR)/build/final_checks
-# the change order and route fix variants keep the floorplan and scan stitch log of their source
-SOURCE_VARIANT := $(patsubst %_fix,%,$(patsubst %_eco,%,$(FLOW_VARIANT)))
+# the change order, hold and route fix variants keep the floorplan and scan stitch log of their source
+SOURCE_VARIANT := $(patsubst %_hold,%,$(patsubst %_fix,%,$(patsubst %_eco,%,$(FLOW_VARIANT))))
 SOURCE_RESULTS := $(FLOW_WORK)/results/asap7/ldpc_slice/$(SOURCE_VARIANT)
 SOURCE_LOGS := $(FLOW_WORK)/logs/asap7/ldpc_slice/$(SOURCE_VARIANT)
 

@@ -1,6 +1,6 @@
 # Detailed route of the change order, on the global route guides of every net.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_eco_fanout.odb 5_1_grt.sdc
+load_design $::env(ECO_ROUTE_INPUT) 5_1_grt.sdc
 
 # nets with pins but no guide
 proc unguided_nets {} {
@@ -65,4 +65,4 @@ foreach net $nets {
   }
 }
 puts "eco route: [llength $nets] nets to route, wires of $removed taken off"
-source $::env(SCRIPTS_DIR)/detail_route.tcl
+route_with_retries {}
