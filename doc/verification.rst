@@ -135,8 +135,13 @@ fails the run.
      - A core reset of 8 cycles while a codeword is sent, after one and
        after two ``CTRL`` writes. The first beat and a ``CTRL`` read in the
        first cycle after. Later codewords at the written rotation count,
-       ``status_seq`` from 0.
-     - Core reset row, review 4
+       ``status_seq`` from 0. Then, at three rotations, twelve core resets
+       in the last rotation of a codeword decoded alone, where the
+       hard-decision words are part written: one at a random cycle of each
+       30-cycle step of the 360 cycles that end 360 cycles before its first
+       output beat, timed from a codeword decoded without a reset. The
+       codeword sent after each reset must come out exact.
+     - Core reset row, review 4, hard-decision staging
    * - ``test=fabric_reset,seed=6``
      - A fabric reset of 8 cycles while a three-rotation codeword decodes.
        That codeword keeps 3 and the next takes 5. A ``CTRL`` write inside
@@ -238,8 +243,9 @@ Results
 The table gives the runs on the current RTL with the SRAM and clock gate
 models of ``tb/models``, built by Verilator 5.046 and run at
 ``+period_ns=0.95``. Times are wall-clock seconds on one thread, and vary
-with the load on the machine. The twelve runs took between 9.8 and 12.5 s
-together in repeated measurements, against a limit of 40 s.
+with the load on the machine; the column gives the first of three runs of
+``make test``. The twelve runs took between 11.4 and 11.6 s together in
+those three runs, against a limit of 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -251,57 +257,58 @@ together in repeated measurements, against a limit of 40 s.
      - Figures
    * - ``test=workload``
      - pass
-     - 0.54
+     - 0.98
      - Interval 1,862 cycles, FREEZE_CYCLES 744 (62 per codeword),
        BUBBLE_STEPS 66, HAZARDS 0
    * - ``test=rotations``
      - pass
-     - 0.93
+     - 1.00
      - BUBBLE_STEPS rose by 30 over the 900-cycle hold
    * - ``test=sparse,seed=3``
      - pass
-     - 0.64
+     - 0.71
      -
    * - ``test=backpressure,seed=5``
      - pass
-     - 0.67
+     - 0.81
      - 14 bubble steps before a last rotation, the first at cycle 29,462 or
        later, beats paced from cycle 29,081 to 29,882, longest gap 16 cycles
    * - ``test=framing,seed=2``
      - pass
-     - 0.50
+     - 0.42
      - FRAME_ERRORS 7
    * - ``test=core_reset,seed=4``
      - pass
-     - 0.60
-     -
+     - 2.19
+     - First output beat 1,520 cycles after the last LLR beat of the
+       codeword decoded without a reset
    * - ``test=fabric_reset,seed=6``
      - pass
-     - 0.86
+     - 0.63
      - BUBBLE_STEPS rose by 30 over the 900-cycle hold
    * - ``test=both_resets,seed=7``
      - pass
-     - 1.00
+     - 1.09
      -
    * - ``test=undecodable``
      - pass
-     - 0.58
+     - 0.63
      - LAST_UNSAT 726 after codeword 12
    * - ``test=registers,seed=8``
      - pass
-     - 0.18
+     - 0.22
      -
    * - ``test=reset_sweep,seed=9``
      - pass
-     - 2.26
+     - 2.12
      -
    * - ``test=random,seed=10``
      - pass
-     - 0.85
+     - 0.72
      -
    * - ``test=stale_status,seed=11``
      - pass
-     - 0.34
+     - 0.44
      - CW_COUNT read 0 on fabric edges 4 to 12 after the first release, then 2
 
 Each steady-state codeword takes 60 steps of 30 cycles and 62 freeze
@@ -400,6 +407,18 @@ with a status receiver that captures a request already up when it leaves
 reset (``capture = req_synced & ~ack``) and expects ``stale_status`` to
 fail. It read ``0 0 1 1 1 1 1 1 1 2`` from the fourth edge after the first
 release, where the RTL reads nine 0s and then 2.
+
+``make hd-count-reset-test`` builds the bench with a hard-decision stage
+whose word count has no reset (``count_q <= '0`` taken out of
+``ldpc_xbar_hd_stage``) and expects ``core_reset`` to fail on an output
+beat. The count is back at 0 at the end of every codeword, so in the
+bench, whose registers start at 0, the stage differs only after a core
+reset in a last rotation, and every run of ``make test`` passed on it
+before those resets were added to ``core_reset``. With seed 4 the
+codewords after resets 3 to 11 of the twelve fail, from their first beat.
+A probe bound into the stage for one run, which is not part of the
+repository, found the count away from 0 at the assertion of 8 of the 12
+resets.
 
 Register copies
 ---------------

@@ -1255,6 +1255,54 @@ module ldpc_slice_tb;
       wait_drain(3 * (values[n] * ROTATION_STEPS * STEP_CYCLES + 1200) + 4000, "after core reset");
       check_counters("after core reset");
     end
+
+    core_reset_last_rotation();
+  endtask
+
+  // core resets across the last rotation
+  task automatic core_reset_last_rotation();
+    longint complete;
+    longint latency;
+    int sent;
+    int cases = ROTATION_STEPS;
+    int span_end = ROTATION_STEPS * STEP_CYCLES;
+
+    ready_mode = READY_HIGH;
+    ctrl_write(3);
+    repeat (CONFIG_SETTLE_CYCLES) core_tick();
+
+    // last llr beat to first output beat of a codeword alone, no reset
+    sent = cw_sent;
+    push_codeword(8, mask_of(3));
+    while (expected.size() == 0)
+      core_tick();
+    complete = expected[0].complete_cycle;
+    while (cw_sent == sent && out_beat == 0)
+      core_tick();
+    latency = core_cycle - complete;
+    $display("last rotation resets: first output beat %0d cycles after the last llr beat", latency);
+    wait_drain(3 * ROTATION_STEPS * STEP_CYCLES + 2000, "last rotation reference");
+
+    for (int k = 0; k < cases; k++) begin
+      longint offset = latency - span_end - STEP_CYCLES * (cases - k) + random_range(0, STEP_CYCLES - 1);
+      int codeword = k % 10;
+
+      sent = cw_sent;
+      push_codeword((k + 5) % 10, mask_of(3));
+      while (expected.size() == 0)
+        core_tick();
+      complete = expected[0].complete_cycle;
+      while (core_cycle < complete + offset - 1)
+        core_tick();
+      if (cw_sent != sent || out_beat != 0)
+        fail($sformatf("last rotation reset %0d: output began before the reset", k));
+      core_reset_pulse();
+      push_codeword(codeword, mask_of(3));
+      wait_drain(IN_BEATS + 3 * ROTATION_STEPS * STEP_CYCLES + 2000, $sformatf("last rotation reset %0d", k));
+      if (cw_sent != 1)
+        fail($sformatf("last rotation reset %0d: %0d codewords after the reset, expected 1", k, cw_sent));
+    end
+    check_counters("after the last rotation resets");
   endtask
 
   task automatic run_fabric_reset();
@@ -2308,6 +2356,7 @@ module ldpc_slice_tb;
 
     case (test_name)
       "workload": watchdog_ns = 60_000;
+      "core_reset": watchdog_ns = 160_000;
       "both_resets": watchdog_ns = 120_000;
       "reset_sweep": watchdog_ns = 160_000;
       "random": watchdog_ns = 150_000;

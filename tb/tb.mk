@@ -24,7 +24,7 @@ TB_RUNS := \
 	test=random,seed=10 \
 	test=stale_status,seed=11
 
-.PHONY: test tb-build copies-assert-test stale-status-test reset-timing reset-timing-test
+.PHONY: test tb-build copies-assert-test stale-status-test hd-count-reset-test reset-timing reset-timing-test
 
 tb-build: $(TB_BIN)
 
@@ -84,6 +84,20 @@ stale-status-test:
 	! grep -qx "BENCH PASS" $(TB_STALE_DIR)/stale_status.log
 	grep -q "stale status: CW_COUNT read [0-9]* at fabric edge [0-9]*" $(TB_STALE_DIR)/stale_status.log
 	@echo "the stale_status run caught the receiver that captures at reset release"
+
+# A hard-decision stage whose word count keeps its value through a core reset
+# writes shifted words after a reset in the last rotation, which core_reset must catch.
+TB_HD_DIR := $(TB_DIR)/hd_count_reset
+hd-count-reset-test:
+	@mkdir -p $(TB_HD_DIR)/obj
+	sed "s/count_q <= '0;/;/" rtl/ldpc_xbar_hd_stage.sv > $(TB_HD_DIR)/ldpc_xbar_hd_stage.sv
+	! cmp -s rtl/ldpc_xbar_hd_stage.sv $(TB_HD_DIR)/ldpc_xbar_hd_stage.sv
+	$(TB_VERILATE) --Mdir $(TB_HD_DIR)/obj \
+		$(filter-out rtl/ldpc_xbar_hd_stage.sv,$(TB_RTL)) $(TB_HD_DIR)/ldpc_xbar_hd_stage.sv tb/ldpc_slice_tb.sv
+	$(TB_HD_DIR)/obj/V$(TB_TOP) +test=core_reset +seed=4 +period_ns=$(TB_PERIOD_NS) > $(TB_HD_DIR)/core_reset.log 2>&1 || true
+	! grep -qx "BENCH PASS" $(TB_HD_DIR)/core_reset.log
+	grep -q "BENCH FAIL .*: codeword [0-9]* (seq 0) beat [0-9]*: dout_data" $(TB_HD_DIR)/core_reset.log
+	@echo "core_reset caught the hard-decision stage whose count has no reset"
 
 # Reset and crossing times, measured with the core copy of CTRL and the core
 # framing error count, which tb/ldpc_crossing_probe.sv brings out of the slice.

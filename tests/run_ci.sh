@@ -21,6 +21,7 @@ step() {
 step model make model
 step test make test
 step stale-status-test make stale-status-test
+step hd-count-reset-test make hd-count-reset-test
 step reset-timing make reset-timing
 step reset-timing-test make reset-timing-test
 step signoff-function signoff run signoff/ldpc_slice.toml --only lock,design,bench,coverage,mutants -j 8

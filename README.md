@@ -129,9 +129,9 @@ a swap file, set up as root with `fallocate -l 64G /var/cache/swapfile`,
 |---|---|
 | `make model` | code and schedule checks of the reference model |
 | `make test` | builds the testbench with Verilator and runs its thirteen runs: the twelve of sign-off's bench check and `stale_status` |
-| `make reset-timing` | the reset and crossing times of doc/verification.rst, with the core copies brought out by `tb/ldpc_crossing_probe.sv`; `make reset-timing-test` shows it failing on a longer configuration settle time, and `make stale-status-test` shows `stale_status` failing on a receiver that captures a request already up at its reset |
+| `make reset-timing` | the reset and crossing times of doc/verification.rst, with the core copies brought out by `tb/ldpc_crossing_probe.sv`; `make reset-timing-test` shows it failing on a longer configuration settle time, `make stale-status-test` shows `stale_status` failing on a receiver that captures a request already up at its reset, and `make hd-count-reset-test` shows `core_reset` failing on a hard-decision stage whose word count has no reset |
 | `make ci-flow` | synthesis, floorplan and global placement, with the flow's constraint, macro and supply checks |
-| `make ci` | the continuous-integration run: `make model`, `make test`, `make reset-timing` with its test, `make stale-status-test`, `make ci-flow`, the tests of the change order's SPEF merge and of the source times (`make flow-tools-test`), the rail check and its test, `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --early` on the placed database, the floorplan and scan check and its test, and the shift-mode SDC check and its test |
+| `make ci` | the continuous-integration run: `make model`, `make test`, `make reset-timing` with its test, `make stale-status-test`, `make hd-count-reset-test`, `make ci-flow`, the tests of the change order's SPEF merge and of the source times (`make flow-tools-test`), the rail check and its test, `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --early` on the placed database, the floorplan and scan check and its test, and the shift-mode SDC check and its test |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow through detailed placement, the project's clock tree stage, global route, detailed route and the final database and GDS; `make route` stops unless memory and swap together reach 56 GB |
 | `make eco` | change order on the detailed route, in the flow variant `FLOW_VARIANT_eco`: repair on the extracted route with a clock buffer of their own for port registers clocked late, then a second round with the changed nets' global route estimates merged into the extracted parasitics (`eco-repair`), the nets of the test_mode fanout cone rebuilt as buffer trees by length (`eco-fanout`), detailed route of the nets that it touched (`eco-route`), fill, final report and GDS (`eco-finish`); each step runs again only when the content of its inputs or its command changes. It made `base_eco` from the clean rebuild of 65d435e (runs/17 to runs/21) and is not part of `make signoff` |
 | `make route-fix` | the register tree's upper nets of the detailed route, in the flow variant `FLOW_VARIANT_fix`: single width with double spacing in place of the double width rule, their wires taken off and routed again among the others, then fill, final report and GDS; a net whose pin is left without access (DRT-1231) is freed too and the route starts again. On the rebuild it did not reach a routed database (runs/27), and it is not part of `make signoff` |
