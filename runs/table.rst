@@ -115,6 +115,10 @@ Record                      Stage reached           WNS (ps)  TNS (ps)   Hold (p
                             (base_fix, stopped)
 27_route_fix_signoff        sign-off of base,       -91.9     -4,321     -14.8       -                156     22,589
                             SIGNOFF FAIL
+28_routing_rows_signoff     global route            +0.8      -          +5.0        0                -       as runs/27
+                            (rebuild of b195ce4)
+28_routing_rows_signoff     detailed route          -         -          -           -                9,603   -
+                            (iteration 1, stopped)
 ==========================  ======================  ========  =========  ==========  ===============  ======  ===================
 
 (1) Not meaningful: the port budgets were not re-read after the stock clock tree step.

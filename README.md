@@ -86,10 +86,12 @@ Every open check is listed with its figure and cause in `signoff/pending`.
   `base_eco` (`make eco`) repaired these on its layout and is not part of
   the flow now; a repair on the routed database costs at least one more
   router pass over the die (about 30 minutes here).
-- The pending rows were checked against this run: rows with nothing under
-  them (rtl, ir, lvs, port skew, setup at TT) are removed, and the hold
-  and output setup misses have rows of their own. No second run has
-  confirmed that the list now covers every miss.
+- Each pending row names the item that fails, as sign-off reports it; the
+  routing rows write the space of the router's rule name `Rect Only` as
+  `*`. No sign-off run has been made with this list: runs/27 ran before
+  the rows were narrowed, and the rebuild of runs/28 stopped in the
+  detailed route (this machine runs the flow at about half the speed of
+  runs/27's).
 - The Liberty views in `views/` are those of `base`. They carry the late
   clock-to-output only (doc/integration.rst).
 - No release has been made.
